@@ -1,0 +1,180 @@
+==========================
+Ruapehu-FFM design review
+==========================
+
+Before any design work, the plan was given, with the requirements alone, to
+reviewers who had no part in it. They worked concrete cases through it step by
+step (area and pin counts against the floorplan, budgets across boundaries and
+corners, the clock and power plans and the design's own hazards) and reported
+only faults that they could show. The plan was then fixed, and the fixed plan was
+reviewed again in the same way. The three cases of that second review are the
+last rows.
+
+Covering runs are named by bench and plusarg: the top bench is
+``tb/ffm_top_tb.sv`` and the slice bench ``tb/ffm_slice_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Request R and its first candidate C complete in an idle slice at the same
+       time. A scheduler that prefers the candidate issues C's 23 steps first,
+       so C's score uses R's sum before R's 7 steps have run.
+     - high
+     - The scheduler takes groups in the order in which they completed, and the
+       final stage may only use a request sum whose steps are all accumulated
+       (asserted in simulation).
+     - slice ``+test=requests`` (a new request at every occupancy) with the
+       assertion, slice ``+test=workload``, top ``+test=requests``
+   * - 2
+     - Requests R1 and R2 with no candidates, then R3. R1's slot is freed at once
+       and R3 written into it, so R1's last steps read R3's vectors and every R3
+       score is wrong.
+     - high
+     - A request slot is freed only when its pairs are summed, a later request
+       has arrived and its candidates have left, and its state is cleared on
+       reuse.
+     - slice ``+test=requests`` and top ``+test=requests`` (requests of 0, 0 and
+       64 candidates back to back)
+   * - 3
+     - ``rst_n`` after beat 4 of a candidate group, and the source resumes with
+       field 12. A counter of eight then forms groups of half one candidate and
+       half the next, and no request is recognised again. One lost beat does the
+       same.
+     - high
+     - Groups are framed by kind and id, consecutive groups differ in id, and
+       the landing buffer hands on only complete groups, so a short group is
+       dropped whole with its own error bit.
+     - top ``+test=reset_core`` (reset after beat 4 while the source streams),
+       top ``+test=malformed`` (a dropped beat)
+   * - 4
+     - The order FIFO names slice 0 twice. Because the slice registers
+       ``res_ready``, it still shows c5 in the cycle after the merger took it, so
+       c5 is sent twice and c6 is lost. A registered ``out_ready`` does the same at
+       the result port.
+     - high
+     - The merger treats its ready as a pop that the slice sees a cycle later
+       and takes nothing more from that slice for two cycles. A two-entry skid
+       buffer at the east edge takes ``out_ready``.
+     - top ``+test=stalls`` (consecutive candidates in one slice, ``out_ready``
+       at random), slice ``+test=random``
+   * - 5
+     - ``hresetn`` is released and the master writes CONTROL in the next cycle.
+       Behind a synchronizer the slave is still in reset, ``hreadyout`` is high,
+       and the write is lost.
+     - high
+     - The ``hclk`` logic uses ``hresetn`` directly as a timed synchronous
+       reset.
+     - top ``+test=reset_fabric`` (write and read-back of CONTROL in the first
+       cycle), top ``+test=ahb``
+   * - 6
+     - With a toggle-qualified control crossing, a fabric reset leaves the core
+       and CONTROL disagreeing, depending on the parity of earlier writes. Two
+       writes 2 ns apart overlap the core's capture.
+     - high
+     - CONTROL crosses on a continuous request and acknowledge handshake, like
+       the status, so both copies agree within one handshake after any write or
+       reset.
+     - top ``+test=reset_fabric``, ``+test=reset_core`` and ``+test=reset_both``
+       (after one and after two writes), top ``+test=ahb`` (back-to-back writes
+       in every synchronizer phase)
+   * - 7
+     - One stage added 16 products and the 32-bit accumulator: six carry-save
+       levels and a 32-bit add, about 0.94 to 1.0 ns at SS against 0.915 ns.
+     - high
+     - Separate stages for the dot product and the per-lane accumulate, and a
+       final stage that adds the lanes to the request sum.
+     - slice placement run (placed timing at SS within 5 % of the period)
+   * - 8
+     - Yosys ``clockgate`` ties the gate's test enable low, so in shift a gated
+       group whose enable comes from shifting flops gets no clock and every
+       chain through it shifts wrongly.
+     - medium
+     - Clock gates are instantiated in the RTL through a wrapper whose test
+       enable is ``scan_en``.
+     - scan shift simulation (every chain, the top's through all four slices)
+   * - 9
+     - At L = 4 every step fills all lanes, so a per-lane enable is constant and
+       synthesis removes it. Decoding the request field at the accumulate stage
+       costs 200 to 280 cells against about 220 allowed.
+     - medium
+     - Each lane is a kept module with its own valid pipeline, and ECO 1 clears
+       a lane's valid at issue, where the table already gives its fields and
+       the request slot (80 to 100 cells).
+     - ECO 1 sign-off (frozen table and cell count against the first
+       synthesized netlist), slice ``+test=requests`` on the ECO 1 revision
+       (an absent field in each request slot)
+   * - 10
+     - Four 64x256 macros and their pin channels need at least 150 um, against
+       127 um of spine west of the slice pins, so one macro would sit in front
+       of the west slices' pins.
+     - medium
+     - The buffer is split by bit halves, two macros at each end of the spine,
+       with the dispatcher between the pin zones.
+     - top placement run, floorplan check in CI
+   * - 11
+     - If the top's tree ignores the slices' insertion delay, their registers
+       sit 0 to 170 ps after the top's. At FF about 2,060 bus and control
+       endpoints then miss hold by about 20 ps, some 4,000 hold buffers in the
+       spine.
+     - medium
+     - The top's tree sets each slice clock pin early by the slice's own
+       insertion delay, and slice inputs have a minimum budget of 0 ns so the
+       slice repairs its own port hold.
+     - flat timing script (SS and FF)
+   * - 12
+     - About 480 beats of slots and landing buffer hide a slice that loses one
+       cycle per candidate for some 68 requests, and a slice window that starts
+       before the slots are filled reads 30.3 for a slice that needs 32.
+     - medium
+     - The top workload runs 100 requests of 64 candidates, and the slice figure
+       is taken between the 15th and 64th results.
+     - top ``+test=workload``, slice ``+test=workload``
+   * - 13
+     - At about 2,300 cells a lane, a first count more than 5 % off moves L to 3,
+       which misses one beat per cycle, or to 5 or 6, which the bus cannot use.
+     - medium
+     - None to the rule, which the requirements set (3 to 6 lanes accepted). The
+       plan states the consequence and restates the throughput goals for the
+       chosen L.
+     - the slice's first synthesis, recorded in the run records
+   * - 14
+     - A single 32 um reserved M6 band has no M6 straps, so its cells are fed by
+       M5 alone, about 1.5 % of drop against the slice's 1.0 %.
+     - medium
+     - The reserved third is several bands between the slice's M6 straps.
+     - IR-drop check in sign-off (slice)
+   * - 15
+     - A request group is dropped, and its candidates that follow are scored
+       against the previous request's sum, giving wrong scores with no sign at
+       the result port.
+     - high
+     - After a dropped request group, every candidate group is dropped until a
+       request group is accepted, with error DROPPED_REQUEST.
+     - top ``+test=malformed``
+   * - 16
+     - In ECO 1, a lane whose valid is cleared on a group's first step never
+       restarts its accumulator, so the previous group's total leaks into the
+       next one.
+     - high
+     - A first-step flag travels apart from valid. On it the accumulator loads
+       the lane's sum if valid and zero if not.
+     - slice ``+test=workload``, ``+test=random``, ``+test=requests`` and
+       ``+test=reset``, and a lane-level test with valid low on the first and
+       last steps
+   * - 17
+     - Only the sending side of a crossing is reset while the receiver is
+       capturing. If the sender's copy reset or reloaded at once, the receiver
+       could capture a torn word.
+     - high
+     - The sender's copy register has no reset and is held through its
+       domain's reset. Each reset's minimum length exceeds the time the receiver
+       needs to see the acknowledge fall and finish a capture.
+     - top ``+test=reset_fabric`` and ``+test=reset_core`` (each side reset
+       while a transfer is in flight, in every phase)

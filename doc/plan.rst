@@ -1,0 +1,465 @@
+===========================
+Ruapehu-FFM design plan
+===========================
+
+Ruapehu-FFM is the field-aware factorization interaction unit of the ad-ranking
+inference accelerator. It takes a stream of embedding vectors from one
+embedding-gather engine, scores every ad candidate of a request, and returns the
+INT32 scores in the order in which the candidates arrived. The accelerator carries
+eight of these units.
+
+The unit is one top level, ``ffm_top``, holding four copies of one hardened slice,
+``ffm_slice``. It is built in ASAP7 for 1.06 GHz, with about 100,000 cells and 68
+SRAMs placed. This plan is the specification of its function, structure,
+floorplan and clocking. What is seen at the ports and registers is specified
+exactly in the document *Ruapehu-FFM interface*.
+
+
+Scoring
+=======
+
+A request has 16 fields. Fields 0 to 7 are the user and context fields, which are
+fixed for the request, and fields 8 to 15 are the ad fields of one candidate.
+Feature i keeps a vector v(i,j) of four INT8 elements for every other field j. The
+score of a candidate is
+
+.. math::
+
+   s = \sum_{0 \le i < j \le 15} v(i,j) \cdot v(j,i)
+
+over all 16 x 15 / 2 = 120 field pairs. Of these, 8 x 7 / 2 = 28 pairs lie among
+the request fields and are the same for every candidate of a request, so we
+compute them once per request. The other 92 pairs (28 among the ad fields and
+8 x 8 = 64 between a request field and an ad field) are computed for each
+candidate.
+
+A score cannot overflow. Each product is at most 128 x 128 = 16,384 in magnitude,
+so the score stays within 120 x 4 x 16,384 = 7,864,320, well inside 24 bits. The
+INT32 result therefore needs no saturation.
+
+
+Data flow
+=========
+
+A beat of the 512-bit ingress stream carries one feature: its fifteen vectors (480
+bits) and a 32-bit tag with its field and id. Eight beats make a group, which is
+either the request fields of a request or the ad fields of one candidate. The
+gather engine sends bursts, so the top lands the beats in a buffer of 128 beats
+before the dispatcher hands them on.
+
+The dispatcher broadcasts every request group to all four slices and sends each
+candidate group whole to one slice. Each slice keeps the vectors of up to 14
+candidates and two requests in sixteen single-port 256x32 banks. Bank j holds
+every vector whose partner field is j, so a beat of field i writes its fifteen
+vectors to the fifteen banks other than bank i in one cycle. A pair (i,j) then
+needs exactly two reads, v(i,j) from bank j and v(j,i) from bank i, and pairs that
+share no field read disjoint banks.
+
+Each slice reads L such pairs per cycle through a crossbar into L dot-product
+lanes, where L is the parameter ``LANES``. The lanes accumulate a candidate's
+pairs, a final stage adds the request's sum, and the score waits in the slice
+until the merger takes it. The merger returns the scores in arrival order on the
+64-bit result stream.
+
+
+Pair schedule
+=============
+
+In one read step the slice reads L pairs that share no field, so each of the 2L
+banks involved is read once. The schedule is a constant table of steps, produced
+for any L from 3 to 6 by a committed generator and compiled into the slice.
+
+The 92 candidate pairs form the graph K16 minus K8: eight request vertices that
+are joined to all eight ad vertices, and eight ad vertices that are joined to each
+other. Its maximum degree is 15 (an ad field pairs with every other field), so it
+needs at least 15 steps, and as a subgraph of K16 it can be edge-coloured with
+exactly 15. A graph that can be properly edge-coloured with k colours can also be
+coloured with any larger number of colours so that the classes differ in size by
+at most one (the equitable edge-colouring theorem of McDiarmid and de Werra). With
+L = 4 we take 92 / 4 = 23 colours, which is at least 15, so the 92 pairs split into
+exactly 23 steps of four disjoint pairs. No schedule can be shorter, because a
+step holds at most four pairs.
+
+The 28 request pairs form K8, which splits into 7 perfect matchings of four
+pairs, so a request takes 7 steps at L = 4.
+
+The same argument gives ceil(92 / L) candidate steps for every L from 3 to 6,
+because ceil(92 / L) is never below 16. Request steps are ceil(28 / L) for L = 3
+and 4. At L = 5 and 6 a request still takes 7 steps, because eight fields can
+form at most four disjoint pairs and K8 has degree 7, so the extra lanes idle
+during request steps.
+
+======  ================  ==============  ==============================
+L       candidate steps   request steps   slice cycles per candidate
+======  ================  ==============  ==============================
+3       31                10              8 + 31 = 39
+4       23                7               8 + 23 = 31
+5       19                7               8 + 19 = 27
+6       16                7               8 + 16 = 24
+======  ================  ==============  ==============================
+
+
+Throughput
+==========
+
+The unit must take one beat per cycle, which is one candidate per 8 cycles.
+
+A slice's banks are single-port, and a beat writes fifteen of them at once, so a
+write cycle carries no read. A candidate therefore costs its slice 8 write cycles
+and 23 read steps, 31 cycles at L = 4. Four slices give one candidate per
+31 / 4 = 7.75 cycles. The shared bus carries one beat per cycle, so it delivers
+one candidate per 8 cycles, and at L = 4 the bus is the limit, with one cycle in
+32 spare in each slice.
+
+A request costs every slice 8 write cycles and 7 read steps, 15 cycles, while it
+takes the bus for 8 cycles. For a request with N candidates spread over the four
+slices, the slices need (4 x 15 + 31 N) / 4 cycles and the bus 8 (N + 1). The
+slices keep up when 60 + 31 N <= 32 N + 32, that is for N >= 28. A request with
+about 28 candidates or more is therefore taken at one beat per cycle, and smaller
+requests are taken at the slices' pace. At the workload's 64 candidates the
+slices need (60 + 31 x 64) / 4 = 511 cycles against the bus's 520, a margin of 9
+cycles a request.
+
+The landing buffer and the candidate slots absorb a shortfall for a while. In
+steady state a slice holds about three candidates that are being written, scored
+or returned, so about eleven of its fourteen slots (88 beats) can hold a backlog.
+With the landing buffer that is 4 x 88 + 128 = 480 beats. A slice that lost one
+cycle per candidate would need (60 + 32 x 64) / 4 = 527 cycles a request, 7 beats
+short, and the buffering would hide that for about 480 / 7 = 68 requests. For that
+reason the sustained workload runs 100 requests of 64 candidates, 52,000 beats,
+and the slice's own figure is taken only after its slots have been filled once.
+Both figures and their workloads are defined in *Ruapehu-FFM interface*, section
+Performance figures.
+
+Lane count
+----------
+
+The lane count sets the size of a slice, at about 2,300 cells a lane. ``LANES``
+is 4 in the plan. At the first synthesis it is set, within 3 to 6, to the value
+that brings the slice nearest 22,000 cells, and the count and the chosen L will be
+recorded in the run records. L stays at 4 only if the first count is within half
+a lane of the estimate, 1,150 cells or about 5 %.
+
+The choice has consequences that we accept, because the requirements accept 3
+to 6 lanes. At L = 5 or 6 a slice is faster, but the bus already limits the unit
+at L = 4, so only latency and small requests gain. At L = 3 the slices become the
+limit: 39 / 4 = 9.75 cycles a candidate, 1.22 cycles a beat, and in the workload
+(4 x 18 + 39 x 64) / 4 = 642 cycles for each request's 520 beats, 1.23 cycles a
+beat. The throughput goals are restated for the chosen L (the slice figure is
+8 plus the candidate steps, from the table above).
+
+
+Top level
+=========
+
+The core clock ``clk`` runs at 1.06 GHz (0.943 ns). The top's pipeline is:
+
+1. Ingress. ``in_data`` and ``in_valid`` are registered at the west edge, and
+   ``in_ready`` comes from a register. It falls while the landing buffer still
+   has room for the beats that can arrive before the source sees it fall (about
+   four). The framer checks each beat's tag against its open group.
+2. Landing buffer. Four ``fakeram7_64x256`` macros hold 128 beats. A beat's
+   address alternates between an even and an odd bank of 64 rows, so that a
+   write and a read can go to different macros in one cycle. A write has
+   priority, and a read that falls on the bank being written waits one cycle,
+   after which writes and reads alternate. Each bank is split by bit halves, bits
+   255:0 in a macro at the west end of the spine and bits 511:256 in one at the
+   east end. A group is committed only when it is complete and accepted, and a
+   dropped group's beats are given back at once.
+3. Dispatcher. It takes committed groups in order and keeps a credit count per
+   slice of 14 candidate slots and 2 request slots. A request group waits for a
+   request credit in every slice and then goes to all four at once. A candidate
+   group goes whole to one slice with a candidate credit, chosen round-robin, and
+   its slice number is pushed into the order FIFO. ``bus_data`` is registered at
+   the dispatcher and again at each slice port, and each slice has its own
+   ``bus_valid``.
+4. Merger. A 64-entry FIFO of slice numbers gives the order. The merger waits for
+   the slice at its head, takes its result into a two-entry skid buffer at the
+   east edge and pulses that slice's ``res_ready``. The slice registers
+   ``res_ready``, so the merger takes nothing more from that slice for the next
+   two cycles. ``out_ready`` reaches only the skid buffer's registers.
+5. Registers. An AHB-Lite slave on ``hclk`` (500 MHz) holds identity, control,
+   status, error and counter registers. Control crosses into the core, and status
+   out of it, on two continuous request and acknowledge handshakes.
+
+Credits and the order FIFO cannot deadlock. The slices hold at most 4 x 14 = 56
+candidates, fewer than the order FIFO's 64 entries, and a request slot is freed
+once a later request has arrived and the earlier request's candidates have left,
+which needs only ``out_ready``.
+
+
+Slice
+=====
+
+A slice holds sixteen ``fakeram7_256x32`` banks. Bank j at address {slot, i} holds
+v(i,j). Slots 0 to 13 are candidate slots and slots 14 and 15 are request slots.
+An ad field uses its candidate's slot and a request field its request's slot, so a
+candidate group writes 8 x 15 = 120 words and reads back 2 x 92 = 184.
+
+The slice's pipeline, stage by stage:
+
+1. Port registers. Every input is registered at the south edge.
+2. Issue. The pair scheduler keeps a 16-entry FIFO of complete groups in the
+   order in which they completed, and issues their steps back to back in every
+   cycle without a write. A request's pairs are thus always issued before those
+   of any later candidate. For each step the table gives each lane its two
+   fields and a valid bit, and the scheduler marks a group's first and last
+   steps. The read address for a field p is {slot, p}, using the candidate's
+   slot for an ad field and, for a request field, the request slot that was the
+   latest written when the candidate's first beat arrived.
+3. Bank input registers. For each bank the address, chip enable, write enable
+   and write data are registered, and each lane's valid and first-step flag
+   with them. In a cycle whose registered ``bus_valid`` is high they carry the
+   write of the beat (bank j takes vector j when j is below the beat's field and
+   vector j - 1 otherwise, a 2:1 choice). Otherwise they carry the scheduler's
+   read step.
+4. Read. Bank read, the 16:1 crossbar select of each 32-bit lane operand and the
+   operand capture happen in one cycle, because the schedule has no slack cycle.
+5. Multiply. Each lane forms four signed 8x8 products (16 bits).
+6. Dot product. Each lane adds its four products (18 bits).
+7. Accumulate. Each lane adds its sum into its own 32-bit accumulator. A
+   first-step flag travels with every step beside the valid bit. On the first
+   step of a group the accumulator loads the sum if the step is valid and zero if
+   not, and on later steps it adds the sum when the step is valid.
+8. Final sum. After a group's last step, a pipelined adder adds the L
+   accumulators. A request's total is kept as its request sum. A candidate's
+   total plus its request's sum is the score, which goes with the candidate id
+   into the result FIFO.
+9. Result registers. ``res_valid``, ``res_score`` and ``res_id`` come from
+   registers.
+
+Each lane is its own module, kept through synthesis, with its own valid and
+first-step pipeline. In simulation the slice asserts that no score uses a request
+sum whose steps are not all accumulated.
+
+A candidate slot is freed, and ``credit_cand`` pulses, when its score leaves on
+``res_*``. A request slot is freed, and ``credit_req`` pulses, once its own pairs
+are summed, a later request has been written and every candidate of the earlier
+request has left the slice. Its state is cleared when it is reused.
+
+
+Clocks and modes
+================
+
+=========  =======  ===============================  ===========
+clock      port     functional                       scan shift
+=========  =======  ===============================  ===========
+clk        clk      0.943 ns (1.06 GHz)              10 ns
+hclk       hclk     2.0 ns, asynchronous to clk      10 ns
+=========  =======  ===============================  ===========
+
+The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is held
+at 1 by case analysis and both clocks run at 100 MHz, and in ``func`` it is held at
+0. The uncertainty is 28 ps for setup and 8 ps for hold in both modes. Timing is
+signed off at SS, 0.63 V, 100 C with OCV, and hold also at FF.
+
+The two clocks meet only in the two handshakes. Each crossing path, from a copy
+register to its capture register and into the first stage of each synchronizer,
+is bounded by ``set_max_delay -ignore_clock_latency`` of one core period
+(0.943 ns) with ``set_false_path -hold``. The bound keeps the copy's skew well
+below the two synchronizer stages that the handshake waits for, and hold is not
+meaningful between unrelated clocks. No clock groups are declared, so every other
+path between the clocks would be timed and would show up.
+
+
+Resets
+======
+
+No ASAP7 scan flop has an asynchronous reset, so every register uses a
+synchronous reset. ``rst_n`` is asynchronous at the top's port. It passes a
+two-flop synchronizer (``ffm_sync2``) and one distribution register, and each
+slice registers it again at its port. ``hresetn`` follows AHB-Lite: it is released
+on an ``hclk`` edge, so the ``hclk`` logic uses it directly as a timed input
+(1.0 ns, like the bus). An access in the first cycle after its release is
+therefore taken.
+
+A reset of one clock domain alone leaves the other running. The handshakes
+recover on their own, because the sending side's copy register has no reset and
+is neither loaded nor changed while its domain is in reset. A capture already
+under way on the other side therefore completes with a whole word. The minimum
+lengths, 16 ``clk`` cycles for ``rst_n`` and 4 ``hclk`` cycles for ``hresetn``,
+are derived in *Ruapehu-FFM interface*, section Resets, with what each reset
+does at the ports.
+
+
+Scan and clock gating
+=====================
+
+Every flop is replaced by an ``SDFH`` scan flop. ASAP7's ``SDFHx1`` has only a QN
+output, so the chains invert at each flop, which the scan shift simulation allows
+for. The slice has 8 chains. The top has 9: chains 0 to 7 run on ``clk`` through
+the top's own segment and then through the same-numbered chain of slices 0, 1, 2
+and 3, and chain 8 holds the ``hclk`` flops. No chain mixes clocks or ends on a
+synchronizer's first stage. The scan ports are in the RTL, with outputs tied low
+there, and the flow stitches the chains.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``ffm_clock_gate``
+wrapper, whose test enable is the ``scan_en`` port, so every gated register
+shifts. We use them where a wide register group has a natural enable: the port
+and bus data registers, the lane operand and product registers and the result
+FIFO entries. Yosys ``clockgate`` is not used, because it can only tie the test
+enable low, which would stop the gated clocks in shift.
+
+
+Floorplan
+=========
+
+Slice floorplan
+---------------
+
+The slice is about 190 by 95 um and routes on M1 to M6. Its width comes from the
+bank row. The sixteen banks (8.36 by 42 um, pins on the west edge in M4) stand
+along the north edge as eight facing pairs, MY beside R0, so the pins of both
+banks of a pair open into one 6 um channel that ends on the logic below. A pair
+is 8.36 + 6 + 8.36 = 22.72 um wide and the row 8 x 22.72 = 181.8 um, which leaves
+about 8 um for the halos at the ends and between the backs of the pairs. The
+height follows from the 2:1 shape.
+
+A channel takes the 2 x 75 signal pins of its pair. Over 6 um it has 166 M3
+tracks (0.036 um pitch) and 125 M5 tracks (0.048 um), 291 in all, so the pins use
+about half, and the rest is left for the M5 straps and the clock.
+
+Utilization is counted as placed standard cells with their taps, plus macros,
+over the core area, and must be 46 %. The core is 190 x 95 = 18,050 um2, so the
+cells, taps and macros may take 0.46 x 18,050 = 8,303 um2. The banks take
+16 x 8.36 x 42 = 5,618 um2, which leaves 2,685 um2 for 22,000 cells and their
+taps, about 0.12 um2 a cell. The first synthesis gives the real area, and the
+slice is then resized at 2:1 to hold 46 %, never narrower than the bank row. The
+logic band under the banks is about 190 by 51 um, so its own density is near
+28 %, because the banks count at their full area. That leaves room for the read
+crossbar's wiring under the reduced M6 and for the ECO cells.
+
+The crossbar and lanes sit in the middle of the logic band, under the banks. The
+port registers, the write selection and the result FIFO lie along the south edge.
+Read data from a bank at the west end reaches the lanes over about 95 um across
+and 30 um down, the longest wire of the read stage.
+
+All 592 signal pins (512 bus bits, 56 result bits, 8 + 8 scan bits and 8 single
+controls and clocks) sit in the east third of the south edge, 63 um. On M5 at
+every second track (0.096 um) they need 57 um. Placed R0 (north-west), MY
+(north-east), MX (south-west) and R180 (south-east), the four copies bring every
+slice's pins to the middle of the top's spine.
+
+A third of the slice's M6 tracks, 1,484 / 3 = 495 tracks or about 32 um of its
+height, carries no slice wire or strap and is open in its abstract for the top's
+wires. It is laid out as several horizontal bands between the slice's M6 straps
+(for example four of about 8 um). A single 32 um band would leave the cells under
+it fed by M5 straps alone and break the slice's IR-drop share.
+
+Top floorplan
+-------------
+
+The top is about 400 by 252 um and routes on M1 to M7. The two rows of slices
+face an east-west spine about 60 um high. Each row is two slices with a plain
+channel of 10 um between them (the requirement allows 12), so the width is
+2 x 190 + 10 = 390 um plus 5 um at each end for the ingress and result pins, and
+the height is 2 x 95 + 60 = 250 um plus 1 um at each edge.
+
+The spine holds, from west to east: the ingress registers and the west half of the
+landing buffer, the dispatcher and the AHB-Lite slave at the centre between the
+slice pins, and the east half of the landing buffer with the merger and the
+result registers. The slice pins occupy x = 132 to 268 um, so the spine has
+about 127 um west of them and as much east. Each half of the landing buffer is
+two facing ``fakeram7_64x256`` macros (33.25 by 46.8 um) with a channel of about
+25 um for their 2 x 521 pins, about 92 um in all. The spine's height is the
+macros' 46.8 um plus about 6.6 um above and below for routing. Only the upper
+256 ingress bits cross to the east half, and each half's 256 read bits run to the
+dispatcher at the centre.
+
+Ingress pins are on the west edge, within the spine's 60 um: 514 pins on M4
+every second track (0.096 um) need 49 um. Results are on the east edge. AHB-Lite
+and ``hclk`` enter at the north edge above the channel between the north slices
+and run down it to the slave. ``clk``, ``rst_n`` and the scan ports enter at the
+south edge through the channel between the south slices.
+
+
+Timing budget
+=============
+
+The functional period is 0.943 ns, and 0.943 - 0.028 = 0.915 ns remains after
+the setup uncertainty.
+
+The longest path by design is the slice's read stage. The bank's clock-to-output
+is 0.218 ns in its typical-only view, taken as 0.240 ns with a 10 % derate, so it
+is an estimate. That leaves 0.915 - 0.240 = 0.675 ns, and after the operand
+register's setup about 0.6 ns for up to about 100 um of wire and the 16:1 select.
+A single 8x8 multiply takes about 0.8 ns at SS in LVT, so the lane stages hold at
+most one multiply or one short adder tree each.
+
+===============================  ==========  ==================================
+port group                       budget      left inside
+===============================  ==========  ==================================
+ingress (top, clk)               0.38 ns     0.535 ns, pin to first register
+results (top, clk)               0.47 ns     0.445 ns, last register to pin
+AHB-Lite (top, hclk)             1.0 ns      0.972 ns each way (2.0 - 1.0 - 0.028)
+slice inputs (top's side)        0.55 ns     0.365 ns, pin to port register
+slice outputs (top's side)       0.50 ns     0.415 ns, register to pin
+scan (top, shift)                4.0 ns      at 10 ns
+===============================  ==========  ==================================
+
+The slice's budgets have a minimum of 0 ns, so the slice repairs hold on its own
+port paths before it is frozen. The top's side of a slice input is the
+dispatcher's register and up to about 100 um of buffered wire to four slices. The
+top's side of a slice output is the longest top wire, from the north-west slice's
+pins to the result registers at the east end (about 260 um) with a 4:1 select.
+
+The top's clock tree sets each slice's clock pin early by that slice's own
+insertion delay, taken from the routed slice's views (each written with only its
+own corner loaded), so that the slice's registers are level with the top's at
+every corner.
+Hold across the boundary at FF is judged by the flat timing script, not by the
+slice views alone.
+
+Placed timing must be within 5 % of the period (-0.047 ns) at SS, with scan flops,
+clock gates, OCV and uncertainty in, before routing starts. Long paths found
+there are fixed in the RTL. At most 35 % of the cells at each level may be SLVT,
+and LVT is open.
+
+
+Power grid and IR drop
+======================
+
+The grid follows the rows on M1 and M2, with straps on M5 and M6 in the slice and
+up to M7 at the top. The banks' M4 supply stripes are met by the slice's M5
+straps. The slice's supply pins are its M6 straps, which the top's M7 straps
+join.
+
+Static IR drop must stay within 3 % per rail in all, and since the two levels'
+drops add, we share it as 1.0 % in the slice and 2.0 % at the top, 6.3 mV and
+12.6 mV of the 0.63 V supply. The top's share is larger because it carries the
+current of all four slices from the feed points to the slices' pins. We take
+1.2 mW per 256x32 bank and 3.5 mW per 64x256 macro. A slice's banks draw
+16 x 1.2 = 19.2 mW, 30.5 mA, and the unit's macros
+(4 x 19.2 + 4 x 3.5 = 90.8 mW) 144 mA. The top is fed where the chip's M8 straps
+cross its M7 straps, taken as every 40 um for each rail, which gives about
+10 x 6 = 60 feed points per rail over 400 by 252 um, about 2.4 mA each for the
+macros alone. The logic's share comes from the workload's activity in the power
+runs.
+
+
+Late changes
+============
+
+Two functional ECOs follow netlist freeze, and both revisions are delivered. Each
+is a script on the frozen routed database, with its RTL change as a patch, so
+that the frozen RTL and scripts still rebuild the base. Macros, pins, power grid
+and clock tree stay frozen. Each ECO adds or moves at most 1 % of its level's
+cells, counted against the first synthesized netlist before freeze, and its new
+flops join existing clock leaves and scan chains. The floorplan leaves room for
+them beside the pair scheduler and the dispatcher's credit logic.
+
+ECO 1 (slice). Tag bit 4 of a request-field beat marks the field as absent, and
+every pair that includes an absent field then adds nothing. Sixteen flops hold the
+flags of the two request slots (2 x 8 fields), and about 80 gates at issue, where
+the table already gives each lane's fields and the request slot, clear that
+lane's valid bit. Because the first-step flag travels apart from valid, a cleared
+valid on a group's first step still restarts the accumulator, at zero. That is
+about 96 cells against a limit of 1 % of about 22,000, some 220. The base ignores
+the bit until the model team approves the change.
+
+ECO 2 (top). The dispatcher holds one candidate slot per slice for a new
+request's first candidate. Any other candidate group may take a slice's credit
+only while that slice has two or more, so the first candidate of a new request
+never waits behind the previous request's backlog for a slot. It is about 30
+gates against a limit of about 120 (1 % of 12,000), pending the host-scheduler
+team's agreement. Scores and their order do not change.
