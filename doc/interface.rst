@@ -812,9 +812,10 @@ t+2     0 (must)     c6                  the next result is shown
 t+3     may be 1     c6                  may pop c6
 ======  ===========  ==================  ===========================
 
-``res_ready`` while ``res_valid`` is low is ignored. A pulse in either of the two
-cycles after a pulse is a protocol violation, which the slice asserts against in
-simulation. Results leave a slice in the order in which its candidate groups
+``res_ready`` while ``res_valid`` is low is ignored, even when a result is shown
+in the next cycle. A pulse with ``res_valid`` high in either of the two cycles
+after a pulse that popped a result is a protocol violation, which the slice
+asserts against in simulation. Results leave a slice in the order in which its candidate groups
 arrived.
 
 Credits
@@ -899,9 +900,12 @@ divided by the number of beats accepted. A correct unit at four lanes never lowe
 ``+test=workload``, which sends one request and then 64 candidates as fast as the
 credits allow and pulses ``res_ready`` whenever the rule allows. It is the number of
 cycles from the cycle in which the 15th result is first shown to the cycle in
-which the 64th is first shown, divided by 49. Every candidate in that window
-costs its own 8 write cycles and 23 read steps, so the figure is exactly 31.0 at
-four lanes, which is the goal.
+which the 64th is first shown, divided by 49. Each of those 49 candidates costs
+its 23 read steps inside the window, but only candidates 29 to 64 are written in
+it, because the last 14 are already in their slots when the 50th result shows.
+So a slice that loses no cycle gives (49 x 23 + 36 x 8) / 49 = 28.878 at four
+lanes, and the bench fails above that. The specification's goal is at most 31.0,
+the steady-state cost of a candidate (8 writes and 23 steps).
 
 If the first synthesis sets ``LANES`` to another value, both goals are restated
 from the lane table in *Ruapehu-FFM design plan*, section Pair schedule.

@@ -26,7 +26,7 @@ module ffm_final_sum #(
 
   localparam int PAIRS = (LANES + 1) / 2;
 
-  // lane totals in pairs; the lanes hold them for this one cycle only
+  // pair sums of the lane totals, which the lanes hold for this cycle only
   logic                  lanes_done;
   logic                  pair_valid_q;
   logic [PAIRS-1:0][31:0] pair_sum_q;
@@ -66,7 +66,9 @@ module ffm_final_sum #(
   logic [31:0] total_q;
   logic [3:0]  slot_q;
   logic        request_q;
+  logic [31:0] request_sum_q;
   logic [31:0] pair_total;
+  logic [31:0] request_sums [2];
   logic        total_clk;
 
   always_comb begin
@@ -91,17 +93,19 @@ module ffm_final_sum #(
     .gated_clk (total_clk)
   );
 
+  // The request sum is picked here so that the score stage holds a single adder. Groups retire
+  // at least seven cycles apart, so a request's own sum is written long before this.
   always_ff @(posedge total_clk) begin
     total_q <= pair_total;
     slot_q <= retire_entry[3:0];
     request_q <= retire_entry[4];
+    request_sum_q <= request_sums[retire_entry[4]];
   end
 
   assign retire_take = pair_valid_q;
 
   // request sums
-  logic        candidate;
-  logic [31:0] request_sums [2];
+  logic candidate;
 
   assign candidate = slot_q[3:1] != 3'b111;
   assign request_summed = total_valid_q & ~candidate;
@@ -129,12 +133,12 @@ module ffm_final_sum #(
   assign result_push = total_valid_q & candidate;
   assign result_slot = slot_q;
   assign result_request = request_q;
-  assign result_score = total_q + request_sums[request_q];
+  assign result_score = total_q + request_sum_q;
 
   // A score may only use a request sum whose steps have all been accumulated.
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert (!result_push || request_done[request_q])
+      assert (!pair_valid_q || retire_entry[3:1] == 3'b111 || request_done[retire_entry[4]])
         else $error("score formed from an unfinished request sum");
     end
   end

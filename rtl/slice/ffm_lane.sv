@@ -1,6 +1,6 @@
 // Dot-product lane
 //
-// A lane takes one field pair per step: it selects its two vectors from the sixteen bank outputs
+// A lane takes one field pair per step. It selects its two vectors from the sixteen bank outputs
 // in the read cycle, forms the four INT8 products, adds them, and accumulates the dot products of
 // a group. The accumulator loads on a group's first step and adds on every valid step after it,
 // so a lane whose valid is cleared at issue still restarts cleanly. The lane keeps its own

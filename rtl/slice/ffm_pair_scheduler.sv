@@ -57,7 +57,7 @@ module ffm_pair_scheduler
     end
   end
 
-  // entry: {request slot index, slot}; slots 14 and 15 belong to requests
+  // queue entry {request slot index, slot}, where slots 14 and 15 are requests
   always_ff @(posedge clk) begin
     if (group_take) begin
       candidate_q <= group_entry[3:1] != 3'b111;

@@ -1,9 +1,9 @@
 // Result queue and result port
 //
 // Scores wait in a FIFO in completion order, and the oldest one is shown on the res_* registers
-// with its candidate id. A res_ready pulse, registered at the port, pops the shown result: the
-// registers take the next one, or res_valid falls, in the same cycle, and credit_cand pulses in
-// the next. Popping also releases the candidate slot and its place in its request's count.
+// with its candidate id. A res_ready pulse, registered at the port, pops the shown result. The
+// registers then take the next one, or res_valid falls, at the same edge, and credit_cand pulses
+// a cycle later. Popping also releases the candidate slot and its place in its request's count.
 
 module ffm_result_queue (
   input  logic        clk,

@@ -33,9 +33,11 @@ module ffm_slice #(
   logic         res_ready_q;
   logic         beat_clk;
 
+  // A res_ready pulse counts only while a result is shown, so a stray one is ignored even if
+  // a result appears in the cycle after it
   always_ff @(posedge clk) begin
     reset_n_q <= rst_n;
-    res_ready_q <= res_ready;
+    res_ready_q <= res_ready & res_valid;
   end
 
   // A beat counts only while rst_n is high at the port, so one in the first cycle after reset is
@@ -244,9 +246,10 @@ module ffm_slice #(
   // scan chains are stitched after synthesis
   assign scan_out = '0;
 
-  // The user leaves two cycles without res_ready after each pulse, because the registered
-  // pulse only takes effect a cycle later.
-  assert property (@(posedge clk) disable iff (!reset_n_q) !(res_ready && ($past(res_ready) || $past(res_ready, 2))))
+  // A second res_ready within two cycles of a pulse would pop a result that the user has not
+  // seen yet, because the registered pulse takes effect a cycle late.
+  assert property (@(posedge clk) disable iff (!reset_n_q)
+    !(res_ready && res_valid && ($past(res_ready && res_valid) || $past(res_ready && res_valid, 2))))
     else $error("res_ready pulsed again within two cycles");
 
 endmodule

@@ -1,7 +1,7 @@
 // Slot bookkeeping
 //
 // Beats arrive in whole groups of eight, and the first beat's field gives the kind. A candidate
-// takes the lowest free of slots 0 to 13 and belongs to the latest request; a request takes the
+// takes the lowest free of slots 0 to 13 and belongs to the latest request. A request takes the
 // one of slots 14 and 15 that does not hold the latest request, which the request credits keep
 // free. A request slot is released, with a credit_req pulse, once its own sum is done, a later
 // request has arrived and none of its candidates remain. Candidate slots are released by the
@@ -49,7 +49,7 @@ module ffm_slot_manager (
   assign request_start = beat_valid & first_beat & ~beat_candidate;
   assign group_done = beat_valid & (beat_q == 3'd7);
 
-  // latest request; the first request after reset goes to slot 14
+  // latest request, so that the first request after reset goes to slot 14
   logic latest_q;
 
   always_ff @(posedge clk) begin
@@ -88,8 +88,10 @@ module ffm_slot_manager (
     end
   end
 
-  // Found a cycle late. The next allocation is at least eight beats away, and a freed slot's
-  // credit takes longer than that to bring a new group.
+  // The lowest free slot is registered and lags the free mask by a cycle. That is safe because
+  // the next allocation is at least eight beats away, and a slot freed by a pop shows here two
+  // cycles after the pop, while the group that its credit brings arrives three cycles after it
+  // at the earliest.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       next_slot_q <= '0;
