@@ -22,7 +22,7 @@
                          "+test=reset_fabric", "+test=reset_both", "+test=requests"]},
   "spec": "doc/interface.rst",
   "model": "model/ffm_model.py",
-  "macros": ["fakeram7_256x32", "fakeram7_64x256"],
+  "macros": ["fakeram7_256x32", "fakeram7_64x256", "ffm_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/ffm_top/config.mk", "sdc": ["constraints/ffm_top/func.sdc"]},
   "goal": {"figure": "bench_cycles_per_beat", "claimed": 1.0},

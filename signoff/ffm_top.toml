@@ -1,20 +1,123 @@
-include = "signoff/ffm_top.limits.toml"
+include = ["signoff/ffm_top.limits.toml", "signoff/ffm_top.sources.toml"]
 design = "designs/ffm_top.json"
+
+[vars]
+slice_views = "build/ffm_slice/results"
 
 [files]
 synth = "build/ffm_top/synth.v"
 odb = "build/ffm_top/final.odb"
 gds = "build/ffm_top/final.gds"
 
-# slice banks
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ffm_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ffm_top/shift.sdc"]
+
+# Functional ports keep their functional budgets in shift
+[[timing.port]]
+name = ["in_valid", "in_ready", "in_data"]
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["out_valid", "out_ready", "out_data"]
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hreadyout", "hresp", "hrdata"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Scan ports are also timed at speed, like the ingress
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.30]
+
+# Core reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+reason = "asynchronous core reset at the port, taken by the two-flop synchronizer in u_core_reset before the distribution registers"
+
+# Handshake request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_receive.request", "u_status_send.acknowledge", "u_control_receive.request", "u_control_send.acknowledge"]
+reason = "request and acknowledge of the CONTROL and status handshakes, each into a two-flop synchronizer of the other clock"
+
+# Handshake copy words
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_send.copy", "u_control_send.copy"]
+reason = "the sender holds its copy while the request is up, and the receiver captures it only once it sees the acknowledge through its synchronizer"
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the slave has zero wait states and always answers OKAY, in reset too"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[63]", "out_data[62]", "out_data[61]", "out_data[60]", "out_data[59]", "out_data[58]", "out_data[57]", "out_data[56]"]
+reason = "the top byte of a result is zero by its format"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ are served alike and IDLE and BUSY are both ignored, so only htrans[1] decides"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]",
+         "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]",
+         "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]",
+         "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "CONTROL is the only writable register and holds bits 1:0, so the other write data bits are never read"
+
+# Coverage
+[[coverage.exclude]]
+module = "ffm_lane"
+text = ["accumulator_q <= dot_valid_q ? 32'(dot_q) : '0;"]
+reason = "at four lanes every step of the schedule gives every lane a pair (7 x 4 = 28 and 23 x 4 = 92), so a group's first step never has a lane without one. The zero load serves other lane counts and the absent-field change"
+
+[[coverage.exclude]]
+module = "ffm_dispatcher"
+text = ["assign pick_offset = candidate_rotated[0] ? 2'd0"]
+reason = "candidates take the slices in strict rotation and their results return in the same order, so the slice at the pointer always has the most candidate credits, and when it has none no slice has one"
+
+# Slice banks
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
-# landing buffer; the kit ships no usable behavioural view of this size
+# Landing buffer; the kit ships no usable behavioural view of this size
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+# Hardened slice, placed four times; its flow writes one Liberty view for each corner
+[[macro]]
+name = "ffm_slice"
+lef = "$slice_views/ffm_slice.lef"
+gds = "build/ffm_slice/final.gds"
+lib = { slow = "$slice_views/ffm_slice_slow.lib", typical = "$slice_views/ffm_slice_typ.lib", fast = "$slice_views/ffm_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
