@@ -1,0 +1,94 @@
+# Top level: ORFS stages under build/ffm_top, each redone when the content of its inputs changes
+
+TOP_BUILD := build/ffm_top
+TOP_RESULTS := $(TOP_BUILD)/results
+TOP_STAMPS := $(TOP_BUILD)/stamps
+
+TOP_VERILOG_FILES ?= rtl/common/ffm_sram_64x256.sv rtl/common/ffm_clock_gate.sv rtl/common/ffm_sync2.sv \
+	$(sort $(wildcard rtl/top/*.sv))
+
+# Views of the hardened slice; the top reads it as a macro.
+TOP_SLICE_VIEWS ?= build/ffm_slice/results
+TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/ffm_slice.lef
+TOP_SLICE_SLOW_LIB ?= $(TOP_SLICE_VIEWS)/ffm_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(TOP_SLICE_VIEWS)/ffm_slice_fast.lib
+
+# Same cell choice as the slice: the platform sets DONT_USE_CELLS itself, and DFFHQx4 has no scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/ffm_top/config.mk \
+	WORK_HOME=$(TOP_BUILD) \
+	RESULTS_DIR=$(TOP_RESULTS) \
+	LOG_DIR=$(TOP_BUILD)/logs \
+	REPORTS_DIR=$(TOP_BUILD)/reports \
+	OBJECTS_DIR=$(TOP_BUILD)/objects \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	TOP_VERILOG_FILES='$(TOP_VERILOG_FILES)' \
+	TOP_SLICE_LEF=$(TOP_SLICE_LEF) \
+	TOP_SLICE_SLOW_LIB=$(TOP_SLICE_SLOW_LIB) \
+	TOP_SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB)
+
+TOP_SETTINGS = $(NUM_CORES) $(TOP_DONT_USE) $(TOP_VERILOG_FILES)
+
+# Inputs of each stage
+TOP_SLICE_FILES = $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB)
+TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) $(wildcard constraints/ffm_top/*.sdc) flow/ffm_top/config.mk $(TOP_SLICE_FILES)
+TOP_FLOORPLAN_INPUTS = flow/ffm_top/config.mk flow/ffm_top/die_size.tcl flow/ffm_top/macros.tcl \
+	flow/ffm_top/pdn.tcl flow/ffm_top/pdn_cleanup.tcl flow/ffm_top/floorplan.tcl flow/common/scan_swap.tcl \
+	$(wildcard constraints/ffm_top/*.sdc)
+TOP_PLACE_INPUTS = flow/ffm_top/config.mk flow/ffm_top/scan_stitch.tcl flow/ffm_top/pins.tcl \
+	flow/ffm_top/scan_enable.tcl flow/ffm_top/scan_enable_restore.tcl
+TOP_CTS_INPUTS = flow/ffm_top/config.mk flow/ffm_top/slice_clock.tcl
+
+# A stamp holds the hash of its stage's inputs and is rewritten only when the hash changes.
+define top_stamp
+$(TOP_STAMPS)/$(1).hash: FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$$(TOP_SETTINGS)'; sha256sum $$(TOP_$(2)_INPUTS); } | sha256sum >$$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "top $(1): inputs changed"; fi
+endef
+
+$(eval $(call top_stamp,synth,SYNTH))
+$(eval $(call top_stamp,floorplan,FLOORPLAN))
+$(eval $(call top_stamp,place,PLACE))
+$(eval $(call top_stamp,cts,CTS))
+
+# Stages
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.hash
+	$(TOP_ORFS) do-yosys-canonicalize
+	$(TOP_ORFS) do-yosys
+	$(TOP_ORFS) do-1_synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.hash
+	$(TOP_ORFS) do-floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.hash
+	$(TOP_ORFS) do-place
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.hash
+	$(TOP_ORFS) do-cts
+
+# Files named in the sign-off configuration
+$(TOP_BUILD)/synth.v: $(TOP_RESULTS)/1_synth.odb
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+$(TOP_BUILD)/placed.odb: $(TOP_RESULTS)/3_place.odb
+	cp $< $@
+
+.PHONY: top top-synth top-floorplan top-place top-cts top-timing top-early
+top: top-place
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_BUILD)/placed.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+# Placed timing of both modes: setup at the slow corner, hold at the fast one
+top-timing: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) TOP_TIMING_DIR=$(CURDIR)/$(TOP_BUILD)/timing RUN_SCRIPT=$(CURDIR)/flow/ffm_top/timing.tcl run
+
+# Constraints and taps of the placed database
+top-early: $(TOP_BUILD)/placed.odb
+	signoff run signoff/ffm_top.toml --early $(TOP_BUILD)/placed.odb --out $(TOP_BUILD)/early
+
