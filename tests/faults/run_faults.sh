@@ -1,0 +1,43 @@
+#!/bin/sh
+# Each of the project's own checks, run once on its bad input, must fail
+#
+# Usage: tests/faults/run_faults.sh [SLICE_ODB TOP_ODB], from the repository root
+
+slice=${1:-build/ffm_slice/results/3_place.odb}
+top=${2:-build/ffm_top/results/3_place.odb}
+faults=build/checks/faults
+
+python3 tests/faults/make_faults.py --slice "$slice" --top "$top" --out "$faults" || exit 2
+
+passed=0
+expect_failure() {
+  label=$1
+  shift
+  output=$("$@" 2>&1)
+  status=$?
+  verdict=$(printf '%s\n' "$output" | grep -E '^(PASS|FAIL) ' | tail -1)
+  echo "$label: exit $status: $verdict"
+  case $verdict in
+    FAIL*) [ $status -ne 0 ] || passed=$((passed + 1)) ;;
+    *) passed=$((passed + 1)) ;;
+  esac
+}
+
+expect_failure "scan shift, clock gate with SE tied low" \
+  python3 scripts/scan_shift_sim.py --netlist $faults/scan_gate_closed.v --chains 8 --out $faults/scan
+expect_failure "flat timing, 300 ps core clock" \
+  scripts/flat_timing.sh -o $faults/timing_300ps -s $faults/timing_300ps.sdc "$top" "$slice"
+expect_failure "flat timing, slice cell without a library" \
+  scripts/flat_timing.sh -o $faults/timing_unknown_cell "$top" $faults/timing_unknown_cell.v
+expect_failure "SLVT share, every RVT cell as SLVT" \
+  python3 scripts/check_slvt.py --level ffm_slice $faults/slvt_all.v
+expect_failure "utilization, one lane removed" \
+  python3 scripts/check_utilization.py $faults/slice_lane_removed.odb
+expect_failure "channel width, east slices 4 um further east" \
+  python3 scripts/check_channels.py $faults/top_wide_channel.odb
+
+if [ $passed -ne 0 ]; then
+  echo "FAIL faults: $passed checks did not fail on their bad input"
+  exit 1
+fi
+echo "PASS faults: every check failed on its bad input"
