@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed slice database and the slice's flow settings to the floorplan and scan targets.
-
-Usage: python3 scripts/check_floorplan.py DATABASE [--config flow/ffm_slice/config.mk]
-It runs itself again under 'openroad -python' when odb is not importable.
-"""
+"""Floorplan and scan targets of a placed slice database and the slice's flow settings."""
 
 import argparse
 import fnmatch
@@ -11,6 +7,7 @@ import os
 import re
 import sys
 
+# odb comes with OpenROAD's own Python, so the script runs itself again there.
 try:
     import odb
 except ImportError:

@@ -1,0 +1,15 @@
+# Slice, functional mode (ps, fF)
+
+# Core clock
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+source constraints/ffm_slice/driver.sdc
+source constraints/ffm_slice/common.sdc
+
+# Scan ports, timed at speed
+set_input_delay {*}$outside -max 550 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
