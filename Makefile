@@ -12,6 +12,7 @@ include flow/ffm_slice/level.mk
 ifneq ($(wildcard flow/ffm_top/level.mk),)
 include flow/ffm_top/level.mk
 endif
+include flow/ci.mk
 ifneq ($(wildcard flow/checks.mk),)
 include flow/checks.mk
 endif

@@ -1,0 +1,6 @@
+run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2,commit_or_note
+slice_synth_1,ffm_slice,synthesis,,,,,,8548,"22,838 cells incl. 16 banks at LANES=4 (first synthesis); LANES stays 4"
+slice_place_1,ffm_slice,placement,0.000,0.000,,,,3320,"SS, ideal clocks, OCV and uncertainty; 23,271 cells; utilization 45.8 %; die 201.96 x 100.98 um"
+slice_cts_1,ffm_slice,clock tree,,,-0.069,,,,"failed: RSZ-0060 after 5,570 hold buffers; stock tree 147-517 ps latency, 311-370 ps skew"
+top_place_1,ffm_top,placement,+0.042,0.000,-0.0008,,,1688,"SS, ideal clocks, on a provisional slice view built from its port budgets; 11,038 cells"
+flat_place_1,ffm_top+ffm_slice,placement,+0.204,0.000,-0.0173,,,,"flat timing script on placed netlists, no parasitics, ideal clocks; hold misses at bank inputs before hold repair"

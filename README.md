@@ -1,0 +1,93 @@
+# Ruapehu-FFM
+
+Ruapehu-FFM is the field-aware factorization interaction unit of an ad-ranking
+inference accelerator. It takes one 512-bit beat per cycle (one feature's fifteen
+INT8 vectors and a tag), lands the beats in a 128-beat buffer, scores every ad
+candidate over its 120 field pairs in four hardened slices, and returns INT32
+scores in arrival order on a 64-bit stream. Registers sit behind AHB-Lite on a
+500 MHz fabric clock. The kit is ASAP7 and the flow is OpenROAD-flow-scripts with
+our own Tcl hooks. The design has two levels: `ffm_slice` (sixteen 256x32 banks
+and four lanes, hardened and placed four times) and `ffm_top` (landing buffer of
+four 64x256 macros, dispatcher, merger, registers and clock crossings).
+
+![Placed slice: sixteen banks along the north edge, logic band below, pins at the east end of the south edge](doc/images/ffm_slice_placed.png)
+
+**Status: not signed off.** Both levels are placed on their designed floorplans,
+and both benches, coverage and mutants pass. The slice's clock tree, routing and
+the full `signoff` runs are still open (see below).
+
+## Targets and measured results
+
+Figures come from commit `a3158fa` and the runs named in `runs/runs.csv`; none is
+from a routed database yet. Timing figures are at SS 0.63 V 100 C with 5 % OCV and
+the specification's uncertainty, with ideal clocks before the tree.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 0.943 ns (1.06 GHz) | slice placed WNS 0.000 ns, TNS 0; top placed WNS +0.042 ns (on a provisional slice view) | slice_place_1, top_place_1 |
+| hold (FF) | no negative slack | flat placed netlists -0.017 ns at bank inputs, before hold repair | flat_place_1 |
+| throughput, unit | 1.0 cycle per beat at most | 1.000000 (100 requests x 64 candidates, in_ready never fell) | top bench, +test=workload |
+| throughput, slice | 31 cycles per candidate at most | 28.878 (15th to 64th result; 31 in steady state) | slice bench, +test=workload |
+| slice size | about 22,000 cells, at most 44,000 | 22,838 at the first synthesis, LANES = 4 | slice_synth_1 |
+| top size | about 12,000 cells, at most 24,000 | 8,228 after synthesis, 11,038 placed | top_place_1 |
+| slice floorplan | 2:1 at 46 % | 201.96 x 100.98 um, 45.84 % | `make check-utilization` |
+| M6 reserved in the slice | a third of the tracks | 33.5 % in six bands between strap pairs | `make slice-check` |
+| channels between slices | at most 12 um | 9.96 um | `make check-channels` |
+| SLVT share | at most 35 % | slice 24.9 %, top 2.6 % (placed) | `make check-slvt-slice check-slvt-top` |
+| scan | full scan, slice 8 chains, top 9 | every flop on a chain; shift simulation passes through all chains, top chains through all four slices | `make check-scan-slice check-scan-top` |
+| static IR drop | 1.0 % slice, 2.0 % top | not measured on a routed grid yet | open |
+| coverage | 90 % lines and branches | 100 % and 100 % at both levels | `signoff --only coverage` |
+| mutants | 26 of 30 and 14 of 20 | slice 30/30 and 18/20, top 27/30 and 20/20 | `signoff --only mutants` |
+
+## What is closed and what is open
+
+Closed: the specification and interface (`doc/`), the reference model and its
+generated cases, the full-size RTL of both levels, both self-checking benches with
+coverage and mutants, the constraints by mode (`func`, `shift`) at both levels,
+synthesis, scan insertion and stitching, floorplans, power grids and placement at
+both levels, and the own checks listed in the table. `signoff --early` passes on
+the placed slice and on the top's synthesized netlist.
+
+Open, each also a row in `signoff/pending`:
+
+- The slice's clock tree. The first run failed (RSZ-0060, hold repair out of
+  buffers, 311 to 370 ps of skew with the banks on a branch of their own); the
+  tree is being rebuilt by our own hook (`runs/slice_place.rst`).
+- Routing, fill, GDS and the hand-off views of both levels, and the top on the
+  slice's real views (the top was placed on a provisional view).
+- The full `signoff run` at both levels, static IR drop, and flat timing on
+  extracted parasitics at SS and FF.
+- The two ECOs, which follow the base sign-off.
+
+The mutants that survive change nothing that the specification lets a port show:
+the order FIFO's pointer wrap bit and the merger's skid-room term (candidates go
+to slices strictly in rotation), the handshake copy's load enable (zero-delay
+simulation cannot show a torn capture), and a lane's product valid flag without
+reset (the stages before it clear it during any reset of two cycles or more).
+
+## Building
+
+The project needs the installed tools: OpenROAD-flow-scripts (`$FLOW_HOME`,
+platform asap7), OpenROAD, Yosys with its built-in slang front end, Verilator,
+Icarus Verilog, KLayout, Python 3, and the `signoff` command, which is the
+project's sign-off.
+
+| command | what it does |
+|---|---|
+| `make slice-place`, `make slice-cts`, ... | the slice's flow stages under `build/ffm_slice` |
+| `make top-place` | the top's flow on the slice's views under `build/ffm_top` |
+| `make checks` | the own checks: four-state reset check, lane bench, model tests, scan shift, flat timing, SLVT, utilization, channels |
+| `make ci` | what CI runs (`.ci/run`): function checks of both levels, the slice through placement with its floorplan check, and `signoff --early` at both levels |
+| `signoff run signoff/ffm_slice.toml` | the full sign-off of a level (from the project root) |
+
+Each stage is redone only when the content of its inputs changes. `build/` may be
+a link to a cache folder; a clean checkout rebuilds everything from the committed
+files. Layout pictures are made by `scripts/layout_picture.py`.
+
+## Documents
+
+- `doc/plan.rst`: the design plan with its floorplan, clocking and budgets.
+- `doc/interface.rst`: ports, registers, stream rules, resets and figures.
+- `doc/design_review.rst`: the review findings and the tests that cover them.
+- `doc/integration.rst`: notes for chip integration.
+- `runs/`: the run table and the records of runs that decided something.
