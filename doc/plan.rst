@@ -324,9 +324,12 @@ over the core area, and must be 46 %. The core is 190 x 95 = 18,050 um2, so the
 cells, taps and macros may take 0.46 x 18,050 = 8,303 um2. The banks take
 16 x 8.36 x 42 = 5,618 um2, which leaves 2,685 um2 for 22,000 cells and their
 taps, about 0.12 um2 a cell. The first synthesis gives the real area, and the
-slice is then resized at 2:1 to hold 46 %, never narrower than the bank row. The
-logic band under the banks is about 190 by 51 um, so its own density is near
-28 %, because the banks count at their full area. That leaves room for the read
+slice is then resized at 2:1 to hold 46 %, never narrower than the bank row.
+At the first synthesis the scan flops and the Booth multipliers brought the cells
+and taps to about 3,430 um2, so the die is 201.96 by 100.98 um (core 199.80 by
+98.82 um) at 45.8 %, and the top grows with it. The logic band under the banks is
+then about 200 by 55 um, so its own density is near 31 %, because the banks count
+at their full area. That leaves room for the read
 crossbar's wiring under the reduced M6 and for the ECO cells.
 
 The crossbar and lanes sit in the middle of the logic band, under the banks. The

@@ -4,7 +4,10 @@
 CI_OUT := build/ci
 CI_SLICE_VIEWS := $(SLICE_BUILD)/abstract_placed
 
-.PHONY: ci ci-model ci-function-slice ci-function-top ci-slice ci-top-early
+.PHONY: ci ci-model ci-function-slice ci-function-top ci-slice ci-top-early slice-views-placed
+
+# Views of the placed slice, for the top before the slice is routed
+slice-views-placed: $(CI_SLICE_VIEWS)/ffm_slice.lef
 
 ci: ci-model ci-function-slice ci-function-top ci-slice ci-top-early
 	@echo "CI: all steps passed"

@@ -4,3 +4,4 @@ slice_place_1,ffm_slice,placement,0.000,0.000,,,,3320,"SS, ideal clocks, OCV and
 slice_cts_1,ffm_slice,clock tree,,,-0.069,,,,"failed: RSZ-0060 after 5,570 hold buffers; stock tree 147-517 ps latency, 311-370 ps skew"
 top_place_1,ffm_top,placement,+0.042,0.000,-0.0008,,,1688,"SS, ideal clocks, on a provisional slice view built from its port budgets; 11,038 cells"
 flat_place_1,ffm_top+ffm_slice,placement,+0.204,0.000,-0.0173,,,,"flat timing script on placed netlists, no parasitics, ideal clocks; hold misses at bank inputs before hold repair"
+top_place_2,ffm_top,placement,+0.0847,,-0.0003,,,,"SS/FF placed, ideal clocks, on views of the placed slice; the top's own paths (boundary paths wait for the slice's clock-tree views: the placed view carries 1,041 ps of clock-pin delay and gives -0.484 ns); die 423.92 x 263.96 um; SLVT 11.2 %"

@@ -12,6 +12,8 @@ four 64x256 macros, dispatcher, merger, registers and clock crossings).
 
 ![Placed slice: sixteen banks along the north edge, logic band below, pins at the east end of the south edge](doc/images/ffm_slice_placed.png)
 
+The placed top (`doc/images/ffm_top_placed.png`) has the four slices around a spine that holds the landing-buffer halves at its ends and the top logic at its centre.
+
 **Status: not signed off.** Both levels are placed on their designed floorplans,
 and both benches, coverage and mutants pass. The slice's clock tree, routing and
 the full `signoff` runs are still open (see below).
@@ -24,16 +26,16 @@ the specification's uncertainty, with ideal clocks before the tree.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 0.943 ns (1.06 GHz) | slice placed WNS 0.000 ns, TNS 0; top placed WNS +0.042 ns (on a provisional slice view) | slice_place_1, top_place_1 |
+| core clock | 0.943 ns (1.06 GHz) | slice placed WNS 0.000 ns, TNS 0; top placed, its own paths +0.085 ns (paths at slice pins wait for the slice's clock-tree views) | slice_place_1, top_place_2 |
 | hold (FF) | no negative slack | flat placed netlists -0.017 ns at bank inputs, before hold repair | flat_place_1 |
 | throughput, unit | 1.0 cycle per beat at most | 1.000000 (100 requests x 64 candidates, in_ready never fell) | top bench, +test=workload |
 | throughput, slice | 31 cycles per candidate at most | 28.878 (15th to 64th result; 31 in steady state) | slice bench, +test=workload |
 | slice size | about 22,000 cells, at most 44,000 | 22,838 at the first synthesis, LANES = 4 | slice_synth_1 |
-| top size | about 12,000 cells, at most 24,000 | 8,228 after synthesis, 11,038 placed | top_place_1 |
+| top size | about 12,000 cells, at most 24,000 | 8,228 after synthesis, 11,811 placed | top_place_2 |
 | slice floorplan | 2:1 at 46 % | 201.96 x 100.98 um, 45.84 % | `make check-utilization` |
 | M6 reserved in the slice | a third of the tracks | 33.5 % in six bands between strap pairs | `make slice-check` |
 | channels between slices | at most 12 um | 9.96 um | `make check-channels` |
-| SLVT share | at most 35 % | slice 24.9 %, top 2.6 % (placed) | `make check-slvt-slice check-slvt-top` |
+| SLVT share | at most 35 % | slice 24.9 %, top 11.2 % (placed) | `make check-slvt-slice check-slvt-top` |
 | scan | full scan, slice 8 chains, top 9 | every flop on a chain; shift simulation passes through all chains, top chains through all four slices | `make check-scan-slice check-scan-top` |
 | static IR drop | 1.0 % slice, 2.0 % top | not measured on a routed grid yet | open |
 | coverage | 90 % lines and branches | 100 % and 100 % at both levels | `signoff --only coverage` |
@@ -53,8 +55,10 @@ Open, each also a row in `signoff/pending`:
 - The slice's clock tree. The first run failed (RSZ-0060, hold repair out of
   buffers, 311 to 370 ps of skew with the banks on a branch of their own); the
   tree is being rebuilt by our own hook (`runs/slice_place.rst`).
-- Routing, fill, GDS and the hand-off views of both levels, and the top on the
-  slice's real views (the top was placed on a provisional view).
+- Routing, fill, GDS and the hand-off views of both levels. The top is placed on
+  views of the placed slice, whose clock pin carries 1,041 ps of delay without a
+  tree, so the paths at slice pins are judged only after the slice's tree
+  (`runs/top_place.rst`).
 - The full `signoff run` at both levels, static IR drop, and flat timing on
   extracted parasitics at SS and FF.
 - The two ECOs, which follow the base sign-off.
@@ -75,7 +79,7 @@ project's sign-off.
 | command | what it does |
 |---|---|
 | `make slice-place`, `make slice-cts`, ... | the slice's flow stages under `build/ffm_slice` |
-| `make top-place` | the top's flow on the slice's views under `build/ffm_top` |
+| `make top-place` | the top's flow on the slice's views under `build/ffm_top`; before the slice is routed, `make slice-views-placed` and then `make top-place top-timing TOP_SLICE_VIEWS=build/ffm_slice/abstract_placed` |
 | `make checks` | the own checks: four-state reset check, lane bench, model tests, scan shift, flat timing, SLVT, utilization, channels |
 | `make ci` | what CI runs (`.ci/run`): function checks of both levels, the slice through placement with its floorplan check, and `signoff --early` at both levels |
 | `signoff run signoff/ffm_slice.toml` | the full sign-off of a level (from the project root) |
