@@ -62,8 +62,13 @@ Covering runs are named by bench and plusarg: the top bench is
      - The merger treats its ready as a pop that the slice sees a cycle later
        and takes nothing more from that slice for two cycles. A two-entry skid
        buffer at the east edge takes ``out_ready``.
-     - top ``+test=stalls`` (consecutive candidates in one slice, ``out_ready``
-       at random), slice ``+test=random``
+     - top ``+test=stalls`` (every slot filled, then ``out_ready`` in 1-of-2,
+       1-of-3, 3-of-4 and 2-of-5 patterns and a long stall, so the merger comes
+       back to each slice as often as the dispatcher allows), slice
+       ``+test=workload`` and ``+test=random`` (``res_ready`` at the tightest
+       spacing, and stray pulses with ``res_valid`` low). No ingress stream puts
+       two consecutive candidates into one slice in the base design: credits
+       return in dispatch order, so candidate n always goes to slice n mod 4.
    * - 5
      - ``hresetn`` is released and the master writes CONTROL in the next cycle.
        Behind a synchronizer the slave is still in reset, ``hreadyout`` is high,
@@ -166,8 +171,8 @@ Covering runs are named by bench and plusarg: the top bench is
      - A first-step flag travels apart from valid. On it the accumulator loads
        the lane's sum if valid and zero if not.
      - slice ``+test=workload``, ``+test=random``, ``+test=requests`` and
-       ``+test=reset``, and a lane-level test with valid low on the first and
-       last steps
+       ``+test=reset``, and the lane bench ``tb/ffm_lane_tb.sv``
+       (``make check-lane``) with valid low on the first and last steps
    * - 17
      - Only the sending side of a crossing is reset while the receiver is
        capturing. If the sender's copy reset or reloaded at once, the receiver
@@ -177,4 +182,6 @@ Covering runs are named by bench and plusarg: the top bench is
        domain's reset. Each reset's minimum length exceeds the time the receiver
        needs to see the acknowledge fall and finish a capture.
      - top ``+test=reset_fabric`` and ``+test=reset_core`` (each side reset
-       while a transfer is in flight, in every phase)
+       while a transfer is in flight, in every phase). Zero-delay simulation
+       cannot show a torn capture itself, so the held copy rests on its
+       structure (no reset, load only with acknowledge low outside reset)
