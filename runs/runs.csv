@@ -5,3 +5,6 @@ slice_cts_1,ffm_slice,clock tree,,,-0.069,,,,"failed: RSZ-0060 after 5,570 hold 
 top_place_1,ffm_top,placement,+0.042,0.000,-0.0008,,,1688,"SS, ideal clocks, on a provisional slice view built from its port budgets; 11,038 cells"
 flat_place_1,ffm_top+ffm_slice,placement,+0.204,0.000,-0.0173,,,,"flat timing script on placed netlists, no parasitics, ideal clocks; hold misses at bank inputs before hold repair"
 top_place_2,ffm_top,placement,+0.0847,,-0.0003,,,,"SS/FF placed, ideal clocks, on views of the placed slice; the top's own paths (boundary paths wait for the slice's clock-tree views: the placed view carries 1,041 ps of clock-pin delay and gives -0.484 ns); die 423.92 x 263.96 um; SLVT 11.2 %"
+slice_cts_2,ffm_slice,clock tree,+0.017,0.000,+0.015,,,4032,"own tree hooks (M5 clock wires, BUFx12-24, banks rehung); scan_en hold pass blocked by its functional setup (RSZ-0064), -0.046 at SE with scan_en free; 4,441 hold buffers"
+slice_cts_3,ffm_slice,clock tree,+0.017,0.000,+0.015,,,4031,"scan_en pass with -allow_setup_violations, +0.015 with scan_en free; arrival 294/178 ps SS/FF, port registers within 27 ps of the mean; 28,580 cells"
+slice_grt_1,ffm_slice,global route,+0.001,0.000,+0.012,0,,4067,"stock route settings; overflow cleared in 4 extra iterations; 483 more hold buffers; 29,065 cells"

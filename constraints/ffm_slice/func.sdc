@@ -5,6 +5,10 @@ create_clock -name clk -period 943 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# scan_en is held low in functional operation. Its own paths, which only matter when it
+# switches between shift and capture, are timed in the shift mode at 10 ns.
+set_case_analysis 0 [get_ports scan_en]
+
 source constraints/ffm_slice/driver.sdc
 source constraints/ffm_slice/common.sdc
 

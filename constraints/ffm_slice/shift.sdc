@@ -5,8 +5,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Every flop takes its scan input and every clock gate is open in shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free here, unlike in the functional mode. Its switch between shift and
+# capture is then timed at the shift clock, and the clock gates pass the clock in OpenSTA,
+# which stops the edge at a gate whose test enable is held high.
 
 source constraints/ffm_slice/driver.sdc
 source constraints/ffm_slice/common.sdc

@@ -18,6 +18,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis. Modules above 500 gate equivalents keep their hierarchy, so each ffm_lane stays
 # a module of its own for the accumulate-enable change.
@@ -51,16 +52,25 @@ export SCAN_CHAINS = clk:8
 export SCAN_END_EXCLUDE = *stage1_q*
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
-# Placement
+# Placement. The resizer leaves a constant net alone, so scan_en is free while it buffers.
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export PRE_RESIZE_TCL = flow/common/scan_enable_free.tcl
+export POST_RESIZE_TCL = flow/common/scan_enable_low.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
-# Clock tree. Timing repair waits for the budgets that follow the tree.
+# Clock tree on M5 with strong buffers, built without the banks, which join it afterwards.
+# Timing repair waits for the budgets that follow the tree.
+export PRE_CTS_TCL = $(SLICE_FLOW)/cts_setup.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW)/cts_timing.tcl
 export SLICE_SDC = constraints/ffm_slice/func.sdc
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Final report on the extracted parasitics at each corner
+export POST_FINAL_REPORT_TCL = $(SLICE_FLOW)/final_timing.tcl
