@@ -8,3 +8,4 @@ top_place_2,ffm_top,placement,+0.0847,,-0.0003,,,,"SS/FF placed, ideal clocks, o
 slice_cts_2,ffm_slice,clock tree,+0.017,0.000,+0.015,,,4032,"own tree hooks (M5 clock wires, BUFx12-24, banks rehung); scan_en hold pass blocked by its functional setup (RSZ-0064), -0.046 at SE with scan_en free; 4,441 hold buffers"
 slice_cts_3,ffm_slice,clock tree,+0.017,0.000,+0.015,,,4031,"scan_en pass with -allow_setup_violations, +0.015 with scan_en free; arrival 294/178 ps SS/FF, port registers within 27 ps of the mean; 28,580 cells"
 slice_grt_1,ffm_slice,global route,+0.001,0.000,+0.012,0,,4067,"stock route settings; overflow cleared in 4 extra iterations; 483 more hold buffers; 29,065 cells"
+slice_route_1,ffm_slice,final,+0.0064,0.000,-0.0234,0,0,9685,"ORFS final report (stock, slow and fast in one session): detailed route 11,442 -> 2,317 -> 1,728 -> ... -> 0 violations; hold -23.4 ps from scan_in[1] to a bank address register's SI in the func SDC; full signoff not yet run on it"

@@ -15,21 +15,20 @@ four 64x256 macros, dispatcher, merger, registers and clock crossings).
 The placed top (`doc/images/ffm_top_placed.png`) has the four slices around a spine that holds the landing-buffer halves at its ends and the top logic at its centre.
 
 **Status: not signed off.** Both levels are placed on their designed floorplans,
-and both benches, coverage and mutants pass. The slice's clock tree meets timing
-at placement parasitics. Routing and the full `signoff` runs are still open (see
-below).
+and both benches, coverage and mutants pass. The slice is routed to GDS. The full
+`signoff` runs, the top's tree and routing are still open (see below).
 
 ## Targets and measured results
 
-Figures come from commit `bbc90ec` and the runs named in `runs/runs.csv`; none is
-from a routed database yet. Timing figures are at SS 0.63 V 100 C with 5 % OCV and
+Figures come from commit `bbc90ec` and the runs named in `runs/runs.csv`; only the last
+slice row is from a routed database. Timing figures are at SS 0.63 V 100 C with 5 % OCV and
 the specification's uncertainty, with ideal clocks before the tree.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 0.943 ns (1.06 GHz) | slice placed WNS 0.000 ns, TNS 0; top placed, its own paths +0.085 ns (paths at slice pins wait for the slice's clock-tree views) | slice_place_1, top_place_2 |
 | slice clock tree | sign-off clocks bar: port registers within 47 ps of the mean | own tree: setup +0.017 ns at SS, hold +0.015 ns, port registers within 27 ps (SS) and 19 ps (FF) of the mean, placement parasitics; global route: setup +0.001 ns, hold +0.012 ns, no overflow | slice_cts_3, slice_grt_1 |
-| hold (FF) | no negative slack | flat placed netlists -0.017 ns at bank inputs, before hold repair | flat_place_1 |
+| hold (FF) | no negative slack | slice routed: -0.023 ns from `scan_in[1]` (flow's report); flat placed netlists -0.017 ns before hold repair | slice_route_1, flat_place_1 |
 | throughput, unit | 1.0 cycle per beat at most | 1.000000 (100 requests x 64 candidates, in_ready never fell) | top bench, +test=workload |
 | throughput, slice | 31 cycles per candidate at most | 28.878 (15th to 64th result; 31 in steady state) | slice bench, +test=workload |
 | slice size | about 22,000 cells, at most 44,000 | 22,838 at the first synthesis, LANES = 4 | slice_synth_1 |
@@ -54,9 +53,10 @@ the placed slice and on the top's synthesized netlist.
 
 Open, each also a row in `signoff/pending`:
 
-- The slice's routing. Its clock tree is built by our own hooks and meets setup
-  and hold at placement parasitics (`runs/slice_cts_tree.rst`), after a first
-  stock run that failed (`runs/slice_place.rst`).
+- The slice's sign-off. Its clock tree is built by our own hooks
+  (`runs/slice_cts_tree.rst`), and it is routed to GDS with no router violation
+  and setup met in the flow's own report, but hold misses by 23 ps from a
+  `scan_in` port (`runs/slice_route.rst`).
 - Routing, fill, GDS and the hand-off views of both levels. The top is placed on
   views of the placed slice, whose clock pin carries 1,041 ps of delay without a
   tree, so the paths at slice pins are judged only after the slice's tree
