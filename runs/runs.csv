@@ -9,3 +9,9 @@ slice_cts_2,ffm_slice,clock tree,+0.017,0.000,+0.015,,,4032,"own tree hooks (M5 
 slice_cts_3,ffm_slice,clock tree,+0.017,0.000,+0.015,,,4031,"scan_en pass with -allow_setup_violations, +0.015 with scan_en free; arrival 294/178 ps SS/FF, port registers within 27 ps of the mean; 28,580 cells"
 slice_grt_1,ffm_slice,global route,+0.001,0.000,+0.012,0,,4067,"stock route settings; overflow cleared in 4 extra iterations; 483 more hold buffers; 29,065 cells"
 slice_route_1,ffm_slice,final,+0.0064,0.000,-0.0234,0,0,9685,"ORFS final report (stock, slow and fast in one session): detailed route 11,442 -> 2,317 -> 1,728 -> ... -> 0 violations; hold -23.4 ps from scan_in[1] to a bank address register's SI in the func SDC; full signoff not yet run on it"
+slice_route_1t,ffm_slice,final,+0.0073,,+0.0032,0,0,3959,"trial sign-off of slice_route_1 with the 16 scan-port buffers renamed: their bracketed names had kept the SPEF from annotating their nets (STA-1648/1650), which made the -23.4 ps; fails only slew 341.5 > 320 ps at u_banks/_3421_/Y (and record)"
+slice_cts_4,ffm_slice,clock tree,,,,,,,"failed: hold margin 20 ps with setup margin 10 ps, RSZ-0060 after 5,583 hold buffers stuck on u_slots/free_q[10]/SI; back to hold margin 15, no setup margin"
+slice_cts_5,ffm_slice,clock tree,,0.000,+0.014,,,,"setup met; rebuild from synthesis with bracket-free scan buffer names and 20 % slew and capacitance margins; 4,415 hold buffers"
+slice_grt_2,ffm_slice,global route,+0.008,0.000,+0.015,0,,,"rebuild: overflow 0, 5 slew buffers in 3 nets; 29,436 cells"
+slice_route_2,ffm_slice,final,+0.032,0.000,+0.007,0,0,4105,"rebuild (make slice slice-views, 68 min; detailed route 52 min, 11,121 -> 0 violations); per-corner SPEF; no slew miss; clock insertion 250/192/159 ps SS/TT/FF; M6 bands free"
+slice_signoff_1,ffm_slice,sign-off,+0.035,,+0.007,,0,3997,"signoff_full: every design item passes (slack, clocks port skew 35 ps of 47, clock slew 27.7 ps, IR 0.46 %, DRC deck, LVS, routing); FAIL only from 22 pending rows with nothing under them and record (no --record run)"

@@ -16,9 +16,8 @@ the GDS merge followed.
    -23.43   slack (VIOLATED)   scan_in[1] -> u_banks/g_pair[3].g_bank[0].address_q[6] (SI)
 
 These figures are the flow's own final report, which loads both corners in one
-session. The hold miss runs from the ``scan_in[1]`` port, with its 0 ns minimum
-delay, to a scan flop whose clock arrives 184 ps after the edge. The full
-``signoff run`` on this database, the slice's views and the flat timing on its
-parasitics are the next steps, and they judge this path in each mode on its own.
+session. The hold miss was not real: the scan buffers' bracketed names kept their
+nets out of the SPEF, as ``runs/slice_route_names.rst`` shows, and the rebuild with
+bracket-free names (``slice_route_2``) has hold +7.3 ps and setup +32 ps.
 
 .. image:: ../doc/images/ffm_slice_routed.png

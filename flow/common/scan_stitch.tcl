@@ -78,6 +78,12 @@ proc scan_drop_net {net} {
   odb::dbNet_destroy $net
 }
 
+# Names of new nets and buffers without the port's brackets: OpenSTA reads a bracketed name in
+# a SPEF as a bus bit, finds no such object and drops the net's parasitics.
+proc scan_label {port_name} {
+  string map {[ _ ] {}} $port_name
+}
+
 proc scan_new_buffer {name bterm} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [scan_buffer_master] $name]
@@ -93,7 +99,7 @@ proc scan_input_net {port_name} {
   set bterm [$block findBTerm $port_name]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_port_$port_name"]
+    set net [odb::dbNet_create $block "scan_port_[scan_label $port_name]"]
     $bterm connect $net
   }
   set loads [scan_loads $net]
@@ -103,11 +109,11 @@ proc scan_input_net {port_name} {
       return [$output getNet]
     }
   } else {
-    set buffer [scan_new_buffer "scan_input_buffer_$port_name" $bterm]
+    set buffer [scan_new_buffer "scan_input_buffer_[scan_label $port_name]" $bterm]
     [$buffer findITerm A] connect $net
     set output [$buffer findITerm Y]
   }
-  set inner [odb::dbNet_create $block "scan_net_$port_name"]
+  set inner [odb::dbNet_create $block "scan_net_[scan_label $port_name]"]
   $output connect $inner
   return $inner
 }
@@ -118,7 +124,7 @@ proc scan_drive_output {port_name source} {
   set bterm [$block findBTerm $port_name]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_port_$port_name"]
+    set net [odb::dbNet_create $block "scan_port_[scan_label $port_name]"]
     $bterm connect $net
   }
   set driver [scan_driver $net]
@@ -132,7 +138,7 @@ proc scan_drive_output {port_name source} {
       $driver disconnect
       scan_drop_net [$driver getNet]
     }
-    set buffer [scan_new_buffer "scan_output_buffer_$port_name" $bterm]
+    set buffer [scan_new_buffer "scan_output_buffer_[scan_label $port_name]" $bterm]
     [$buffer findITerm Y] connect $net
     set input [$buffer findITerm A]
   }

@@ -62,6 +62,11 @@ export POST_RESIZE_TCL = flow/common/scan_enable_low.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
+# Electrical repair with margin: an address net to a bank came out of extraction at 341 ps
+# of slew against its 320 ps limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Clock tree on M5 with strong buffers, built without the banks, which join it afterwards.
 # Timing repair waits for the budgets that follow the tree.
 export PRE_CTS_TCL = $(SLICE_FLOW)/cts_setup.tcl
