@@ -15,20 +15,23 @@ four 64x256 macros, dispatcher, merger, registers and clock crossings).
 The placed top (`doc/images/ffm_top_placed.png`) has the four slices around a spine that holds the landing-buffer halves at its ends and the top logic at its centre.
 
 **Status: not signed off.** Both levels are placed on their designed floorplans,
-and both benches, coverage and mutants pass. The slice is routed to GDS. The full
-`signoff` runs, the top's tree and routing are still open (see below).
+and both benches, coverage and mutants pass. The slice is routed to GDS, and its
+full `signoff run` passes every design check: slack in both modes at every corner
+(setup +34.6 ps at SS, hold +6.8 ps at FF), clocks, electrical, IR drop 0.46 %,
+DRC deck, LVS and routing. The top's tree, routing and sign-off are still open.
 
 ## Targets and measured results
 
-Figures come from commit `bbc90ec` and the runs named in `runs/runs.csv`; only the last
-slice row is from a routed database. Timing figures are at SS 0.63 V 100 C with 5 % OCV and
+Figures come from commit `a06231f` and the runs named in `runs/runs.csv`. Timing figures are at SS 0.63 V 100 C with 5 % OCV and
 the specification's uncertainty, with ideal clocks before the tree.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 0.943 ns (1.06 GHz) | slice placed WNS 0.000 ns, TNS 0; top placed, its own paths +0.085 ns (paths at slice pins wait for the slice's clock-tree views) | slice_place_1, top_place_2 |
 | slice clock tree | sign-off clocks bar: port registers within 47 ps of the mean | own tree: setup +0.017 ns at SS, hold +0.015 ns, port registers within 27 ps (SS) and 19 ps (FF) of the mean, placement parasitics; global route: setup +0.001 ns, hold +0.012 ns, no overflow | slice_cts_3, slice_grt_1 |
-| hold (FF) | no negative slack | slice routed: -0.023 ns from `scan_in[1]` (flow's report); flat placed netlists -0.017 ns before hold repair | slice_route_1, flat_place_1 |
+| slice sign-off timing | no negative slack, both modes, every corner | setup +0.035 ns at SS, hold +0.007 ns at FF, shift setup +5.7 ns; port-register skew 35 ps (bar 47), clock slew 27.7 ps (bar 60) | slice_signoff_1 |
+| slice IR drop | 1.0 % | 0.46 % (80.2 mW on the workload) | slice_signoff_1 |
+| flat hold across levels | no negative slack | placed netlists -0.017 ns before hold repair; not yet run on SPEF | flat_place_1 |
 | throughput, unit | 1.0 cycle per beat at most | 1.000000 (100 requests x 64 candidates, in_ready never fell) | top bench, +test=workload |
 | throughput, slice | 31 cycles per candidate at most | 28.878 (15th to 64th result; 31 in steady state) | slice bench, +test=workload |
 | slice size | about 22,000 cells, at most 44,000 | 22,838 at the first synthesis, LANES = 4 | slice_synth_1 |
@@ -38,7 +41,7 @@ the specification's uncertainty, with ideal clocks before the tree.
 | channels between slices | at most 12 um | 9.96 um | `make check-channels` |
 | SLVT share | at most 35 % | slice 24.9 %, top 11.2 % (placed) | `make check-slvt-slice check-slvt-top` |
 | scan | full scan, slice 8 chains, top 9 | every flop on a chain; shift simulation passes through all chains, top chains through all four slices | `make check-scan-slice check-scan-top` |
-| static IR drop | 1.0 % slice, 2.0 % top | not measured on a routed grid yet | open |
+| static IR drop, top | 2.0 % | not measured yet | open |
 | coverage | 90 % lines and branches | 100 % and 100 % at both levels | `signoff --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | slice 30/30 and 18/20, top 27/30 and 20/20 | `signoff --only mutants` |
 
@@ -53,16 +56,17 @@ the placed slice and on the top's synthesized netlist.
 
 Open, each also a row in `signoff/pending`:
 
-- The slice's sign-off. Its clock tree is built by our own hooks
-  (`runs/slice_cts_tree.rst`), and it is routed to GDS with no router violation
-  and setup met in the flow's own report, but hold misses by 23 ps from a
-  `scan_in` port (`runs/slice_route.rst`).
+- The slice's run record: its full sign-off passed every design check but was
+  not yet recorded in `runs/signoff.csv` (`ffm_slice:record`). Its hold margin is
+  thin (+6.8 ps at bank address pins), and the flat timing across the levels may
+  read a few ps worse.
 - Routing, fill, GDS and the hand-off views of both levels. The top is placed on
   views of the placed slice, whose clock pin carries 1,041 ps of delay without a
   tree, so the paths at slice pins are judged only after the slice's tree
   (`runs/top_place.rst`).
-- The full `signoff run` at both levels, static IR drop, and flat timing on
-  extracted parasitics at SS and FF.
+- The top's clock tree (setting each slice clock pin early by the slice's
+  insertion delay of 250, 192 and 159 ps at SS, TT and FF), routing and full
+  `signoff run`, the top's IR drop, and flat timing on extracted parasitics.
 - The two ECOs, which follow the base sign-off.
 
 The mutants that survive change nothing that the specification lets a port show:
