@@ -56,14 +56,11 @@ the placed slice and on the top's synthesized netlist.
 
 Open, each also a row in `signoff/pending`:
 
-- The slice's run record: its full sign-off passed every design check but was
-  not yet recorded in `runs/signoff.csv` (`ffm_slice:record`). Its hold margin is
-  thin (+6.8 ps at bank address pins), and the flat timing across the levels may
-  read a few ps worse.
-- Routing, fill, GDS and the hand-off views of both levels. The top is placed on
-  views of the placed slice, whose clock pin carries 1,041 ps of delay without a
-  tree, so the paths at slice pins are judged only after the slice's tree
-  (`runs/top_place.rst`).
+- The slice's verdict. Its recorded full run (`runs/signoff.csv`) passed 28
+  checks and failed only on a stale row of the open-items list, since removed,
+  so the next full run of the slice should read SIGNOFF PASS; that run has not
+  completed yet. Its hold margin is thin (+6.8 ps at bank address pins), and the
+  flat timing across the levels may read a few ps worse.
 - The top's clock tree (setting each slice clock pin early by the slice's
   insertion delay of 250, 192 and 159 ps at SS, TT and FF), routing and full
   `signoff run`, the top's IR drop, and flat timing on extracted parasitics.
