@@ -14,7 +14,7 @@ four 64x256 macros, dispatcher, merger, registers and clock crossings).
 
 The placed top (`doc/images/ffm_top_placed.png`) has the four slices around a spine that holds the landing-buffer halves at its ends and the top logic at its centre.
 
-**Status: not signed off.** Both levels are placed on their designed floorplans,
+**Status: the slice reads SIGNOFF PASS; the unit is not signed off.** Both levels are placed on their designed floorplans,
 and both benches, coverage and mutants pass. The slice is routed to GDS, and its
 full `signoff run` passes every design check: slack in both modes at every corner
 (setup +34.6 ps at SS, hold +6.8 ps at FF), clocks, electrical, IR drop 0.46 %,
@@ -56,10 +56,8 @@ the placed slice and on the top's synthesized netlist.
 
 Open, each also a row in `signoff/pending`:
 
-- The slice's verdict. Its recorded full run (`runs/signoff.csv`) passed 28
-  checks and failed only on a stale row of the open-items list, since removed,
-  so the next full run of the slice should read SIGNOFF PASS; that run has not
-  completed yet. Its hold margin is thin (+6.8 ps at bank address pins), and the
+- Nothing at the slice: its full run at commit `cb924c8` reads SIGNOFF PASS (29
+  checks passed). Its hold margin is thin (+6.8 ps at bank address pins), and the
   flat timing across the levels may read a few ps worse.
 - The top's clock tree (setting each slice clock pin early by the slice's
   insertion delay of 250, 192 and 159 ps at SS, TT and FF), routing and full
