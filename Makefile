@@ -16,3 +16,4 @@ include flow/ci.mk
 ifneq ($(wildcard flow/checks.mk),)
 include flow/checks.mk
 endif
+include flow/signoff.mk

@@ -295,9 +295,16 @@ there, and the flow stitches the chains.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``ffm_clock_gate``
 wrapper, whose test enable is the ``scan_en`` port, so every gated register
-shifts. We use them where a wide register group has a natural enable: the port
-and bus data registers, the lane operand and product registers and the result
-FIFO entries. Yosys ``clockgate`` is not used, because it can only tie the test
+shifts. We use them where a wide register group has a natural enable: the bus
+data registers, the landing-buffer write data, the lane operand and product
+registers and the result FIFO entries. A gate's latch wants its enable before
+the gate's own clock edge, which comes about 140 ps ahead of the registers
+behind it at the top. An enable that follows a port in the same cycle cannot
+meet that: the ingress data registers (enable from in_valid, 0.38 ns after the
+edge) take the port every cycle, since their readers use them only with
+beat_valid, and the result skid buffer's output entry (enable from out_ready,
+0.47 ns after the edge) holds its value through the enable of its registers.
+Both misses were seen on the top's clock tree (run top_cts_1 and its repeat). Yosys ``clockgate`` is not used, because it can only tie the test
 enable low, which would stop the gated clocks in shift.
 
 

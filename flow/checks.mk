@@ -3,6 +3,7 @@
 CHECKS := build/checks
 CHECK_SLICE_ODB ?= $(SLICE_RESULTS)/3_place.odb
 CHECK_TOP_ODB ?= $(TOP_RESULTS)/3_place.odb
+CHECK_UTILIZATION_ODB ?= $(CHECK_SLICE_ODB)
 FLAT_TIMING_INPUTS ?= $(CHECK_TOP_ODB) $(CHECK_SLICE_ODB)
 FLAT_TIMING_PARASITICS ?=
 
@@ -41,8 +42,8 @@ check-slvt-slice: $(CHECK_SLICE_ODB)
 check-slvt-top: $(CHECK_TOP_ODB)
 	python3 scripts/check_slvt.py --level ffm_top $(CHECK_TOP_ODB)
 
-check-utilization: $(CHECK_SLICE_ODB)
-	python3 scripts/check_utilization.py $(CHECK_SLICE_ODB)
+check-utilization: $(CHECK_UTILIZATION_ODB)
+	python3 scripts/check_utilization.py $(CHECK_UTILIZATION_ODB)
 
 check-channels: $(CHECK_TOP_ODB)
 	python3 scripts/check_channels.py $(CHECK_TOP_ODB)

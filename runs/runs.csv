@@ -15,3 +15,7 @@ slice_cts_5,ffm_slice,clock tree,,0.000,+0.014,,,,"setup met; rebuild from synth
 slice_grt_2,ffm_slice,global route,+0.008,0.000,+0.015,0,,,"rebuild: overflow 0, 5 slew buffers in 3 nets; 29,436 cells"
 slice_route_2,ffm_slice,final,+0.032,0.000,+0.007,0,0,4105,"rebuild (make slice slice-views, 68 min; detailed route 52 min, 11,121 -> 0 violations); per-corner SPEF; no slew miss; clock insertion 250/192/159 ps SS/TT/FF; M6 bands free"
 slice_signoff_1,ffm_slice,sign-off,+0.035,,+0.007,,0,3997,"signoff_full: every design item passes (slack, clocks port skew 35 ps of 47, clock slew 27.7 ps, IR 0.46 %, DRC deck, LVS, routing); FAIL only from 22 pending rows with nothing under them and record (no --record run)"
+top_cts_1,ffm_top,clock tree,-0.052,-0.052,+0.0147,,,,"slice pins on the tree builder's macro tree from the views' clock-tree-path arcs; clock gates land there too, 140 ps early; skid output gate enable (out_ready) misses; 3,591 hold buffers"
+top_cts_2,ffm_top,clock tree,,,-0.0049,,,,"failed: RSZ-0060 at 3,678 hold buffers (ceiling a fifth of the instances); skid output entry without gate"
+top_cts_3,ffm_top,clock tree,-0.029,-0.064,+0.0093,,,,"hold ceiling 40 %; ingress west gate enable (in_valid) misses -29.3 ps; 3,721 hold buffers"
+top_cts_4,ffm_top,clock tree,0.000,0.000,+0.0146,,,,"ingress data registers ungated: setup met, hold after 4,847 buffers; register tree spread 106 ps at SS"

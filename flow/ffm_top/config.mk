@@ -61,5 +61,22 @@ export TNS_END_PERCENT = 100
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable_restore.tcl
 
-# Clock tree: slice clock pins are set early by the slices' own insertion delay
+# Electrical repair with margin, as in the slice
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# Clock tree on M5 with strong buffers. The slice clock pins are set early by the slices'
+# own insertion delay, read from their views; the landing-buffer macros join the register
+# tree afterwards. Timing repair waits for the budgets that follow the tree.
 export PRE_CTS_TCL = $(FLOW_DIR)/slice_clock.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_timing.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# Final report on the extracted parasitics at each corner
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
+
+# The slice's layout goes into the top's GDS; the landing-buffer macros have none.
+export ADDITIONAL_GDS = $(TOP_SLICE_GDS)

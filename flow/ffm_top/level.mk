@@ -12,6 +12,7 @@ TOP_SLICE_VIEWS ?= build/ffm_slice/results
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/ffm_slice.lef
 TOP_SLICE_SLOW_LIB ?= $(TOP_SLICE_VIEWS)/ffm_slice_slow.lib
 TOP_SLICE_FAST_LIB ?= $(TOP_SLICE_VIEWS)/ffm_slice_fast.lib
+TOP_SLICE_GDS ?= build/ffm_slice/final.gds
 
 # Same cell choice as the slice: the platform sets DONT_USE_CELLS itself, and DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -28,7 +29,8 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TOP_VERILOG_FILES='$(TOP_VERILOG_FILES)' \
 	TOP_SLICE_LEF=$(TOP_SLICE_LEF) \
 	TOP_SLICE_SLOW_LIB=$(TOP_SLICE_SLOW_LIB) \
-	TOP_SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB)
+	TOP_SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) \
+	TOP_SLICE_GDS=$(TOP_SLICE_GDS)
 
 TOP_SETTINGS = $(NUM_CORES) $(TOP_DONT_USE) $(TOP_VERILOG_FILES)
 
@@ -40,7 +42,10 @@ TOP_FLOORPLAN_INPUTS = flow/ffm_top/config.mk flow/ffm_top/die_size.tcl flow/ffm
 	$(wildcard constraints/ffm_top/*.sdc)
 TOP_PLACE_INPUTS = flow/ffm_top/config.mk flow/ffm_top/scan_stitch.tcl flow/ffm_top/pins.tcl \
 	flow/ffm_top/scan_enable.tcl flow/ffm_top/scan_enable_restore.tcl
-TOP_CTS_INPUTS = flow/ffm_top/config.mk flow/ffm_top/slice_clock.tcl
+TOP_CTS_INPUTS = flow/ffm_top/config.mk flow/ffm_top/slice_clock.tcl flow/ffm_top/cts_timing.tcl \
+	flow/common/scan_enable_free.tcl flow/common/scan_enable_low.tcl $(wildcard constraints/ffm_top/*.sdc)
+TOP_ROUTE_INPUTS = flow/ffm_top/config.mk
+TOP_FINAL_INPUTS = flow/ffm_top/config.mk flow/ffm_top/final_timing.tcl $(TOP_SLICE_GDS)
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when the hash changes.
 define top_stamp
@@ -51,9 +56,15 @@ $(TOP_STAMPS)/$(1).hash: FORCE
 endef
 
 $(eval $(call top_stamp,synth,SYNTH))
+# The slice's views and GDS are built first where missing; their content, not their date,
+# decides whether a stage is redone.
+$(TOP_STAMPS)/synth.hash: | $(TOP_SLICE_FILES)
+$(TOP_STAMPS)/final.hash: | $(TOP_SLICE_GDS)
 $(eval $(call top_stamp,floorplan,FLOORPLAN))
 $(eval $(call top_stamp,place,PLACE))
 $(eval $(call top_stamp,cts,CTS))
+$(eval $(call top_stamp,route,ROUTE))
+$(eval $(call top_stamp,final,FINAL))
 
 # Stages
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.hash
@@ -70,6 +81,13 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.h
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.hash
 	$(TOP_ORFS) do-cts
 
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.hash
+	$(TOP_ORFS) do-route
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.hash
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+
 # Files named in the sign-off configuration
 $(TOP_BUILD)/synth.v: $(TOP_RESULTS)/1_synth.odb
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
@@ -77,12 +95,18 @@ $(TOP_BUILD)/synth.v: $(TOP_RESULTS)/1_synth.odb
 $(TOP_BUILD)/placed.odb: $(TOP_RESULTS)/3_place.odb
 	cp $< $@
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-timing top-early
-top: top-place
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds &: $(TOP_RESULTS)/6_final.gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-timing top-early
+top: top-final
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_BUILD)/placed.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/synth.v
 
 # Placed timing of both modes: setup at the slow corner, hold at the fast one
 top-timing: $(TOP_RESULTS)/3_place.odb

@@ -24,11 +24,17 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Names of new nets without brackets: OpenSTA reads a bracketed name in a SPEF as a bus bit,
+# finds no such object and drops the net's parasitics.
+proc scan_label {name} {
+  string map {[ _ ] {} \\ {}} $name
+}
+
 proc net_of {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     set block [ord::get_db_block]
-    set net [odb::dbNet_create $block "scan_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+    set net [odb::dbNet_create $block "scan_[scan_label [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]"]
     $iterm connect $net
   }
   return $net
@@ -39,7 +45,7 @@ proc port_net {name} {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_port_$name"]
+    set net [odb::dbNet_create $block "scan_port_[scan_label $name]"]
     $bterm connect $net
   }
   return $net

@@ -3,7 +3,6 @@
 module ffm_ingress (
   input  logic         clk,
   input  logic         reset,
-  input  logic         scan_en,
   input  logic         enable,
   input  logic [7:0]   write_ptr,
   input  logic [7:0]   freed_ptr,
@@ -19,32 +18,19 @@ module ffm_ingress (
   localparam logic [7:0] READY_LIMIT = 8'd125;
 
   logic         accept;
-  logic         data_clk_west;
-  logic         data_clk_east;
   logic [255:0] data_west;
   logic [255:0] data_east;
   logic [7:0]   occupancy;
 
   assign accept = in_valid & in_ready;
 
-  // Data registers
-  ffm_clock_gate u_gate_west (
-    .clk       (clk),
-    .enable    (accept),
-    .scan_en   (scan_en),
-    .gated_clk (data_clk_west)
-  );
+  // Data registers. They take the port every cycle: their only readers use
+  // them with beat_valid, and a clock gate would want its enable, which
+  // follows in_valid 0.38 ns after the edge, before its own earlier edge. At
+  // the full rate of one beat a cycle such a gate would be open every cycle.
+  always_ff @(posedge clk) data_west <= in_data[255:0];
 
-  ffm_clock_gate u_gate_east (
-    .clk       (clk),
-    .enable    (accept),
-    .scan_en   (scan_en),
-    .gated_clk (data_clk_east)
-  );
-
-  always_ff @(posedge data_clk_west) data_west <= in_data[255:0];
-
-  always_ff @(posedge data_clk_east) data_east <= in_data[511:256];
+  always_ff @(posedge clk) data_east <= in_data[511:256];
 
   assign beat_data = {data_east, data_west};
 

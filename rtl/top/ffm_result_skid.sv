@@ -19,7 +19,6 @@ module ffm_result_skid (
   logic [55:0] spare_result;
   logic        output_free;
   logic        output_load;
-  logic        output_clk;
   logic        spare_clk;
 
   assign full  = out_valid & spare_valid;
@@ -29,18 +28,14 @@ module ffm_result_skid (
   assign output_free = !out_valid | out_ready;
   assign output_load = output_free & (spare_valid | push);
 
-  // Output entry
-  ffm_clock_gate u_gate_output (
-    .clk       (clk),
-    .enable    (output_load),
-    .scan_en   (scan_en),
-    .gated_clk (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    if (spare_valid)
+  // Output entry. Its load enable follows out_ready in the same cycle, which
+  // arrives late from across the die, so the entry keeps its value through
+  // the enable of its registers: a clock gate would want that enable before
+  // its own, earlier clock edge.
+  always_ff @(posedge clk) begin
+    if (output_load & spare_valid)
       out_result <= spare_result;
-    else
+    else if (output_load)
       out_result <= push_result;
   end
 

@@ -124,7 +124,6 @@ module ffm_top (
   ffm_ingress u_ingress (
     .clk        (clk),
     .reset      (reset_ingress),
-    .scan_en    (scan_en),
     .enable     (control_core[0]),
     .write_ptr  (write_ptr),
     .freed_ptr  (freed_ptr),
