@@ -8,7 +8,7 @@ FLAT_TIMING_INPUTS ?= $(CHECK_TOP_ODB) $(CHECK_SLICE_ODB)
 FLAT_TIMING_PARASITICS ?=
 
 .PHONY: checks check-scan-slice check-scan-top check-flat-timing check-slvt-slice check-slvt-top \
-	check-utilization check-channels check-faults check-xprop check-model check-lane
+	check-utilization check-channels check-faults check-xprop check-model check-lane check-bank-pin-markers
 
 checks: check-xprop check-lane check-model check-scan-slice check-scan-top check-flat-timing \
 	check-slvt-slice check-slvt-top check-utilization check-channels
@@ -47,6 +47,11 @@ check-utilization: $(CHECK_UTILIZATION_ODB)
 
 check-channels: $(CHECK_TOP_ODB)
 	python3 scripts/check_channels.py $(CHECK_TOP_ODB)
+
+# The top's DRC markers of the M4 width rule against the slices' bank pins (see the script)
+CHECK_TOP_DRC ?= build/signoff/ffm_top/drc
+check-bank-pin-markers: $(CHECK_TOP_ODB) $(CHECK_SLICE_ODB)
+	python3 scripts/check_bank_pin_markers.py $(CHECK_TOP_ODB) $(CHECK_SLICE_ODB) $(CHECK_TOP_DRC)
 
 check-faults: $(CHECK_SLICE_ODB) $(CHECK_TOP_ODB)
 	tests/faults/run_faults.sh $(CHECK_SLICE_ODB) $(CHECK_TOP_ODB)

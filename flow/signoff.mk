@@ -22,7 +22,7 @@ signoff: signoff-build
 	@failed=; \
 	signoff run signoff/ffm_slice.toml -j $(NUM_CORES) || failed="$$failed ffm_slice"; \
 	signoff run signoff/ffm_top.toml -j $(NUM_CORES) || failed="$$failed ffm_top"; \
-	$(MAKE) --no-print-directory -k checks $(SIGNOFF_CHECKS) || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory -k checks check-bank-pin-markers $(SIGNOFF_CHECKS) || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "make signoff: both levels and the own checks ran; verdicts above"
 
@@ -39,4 +39,4 @@ signoff-top:
 	signoff run signoff/ffm_top.toml -j $(NUM_CORES)
 
 signoff-checks:
-	$(MAKE) --no-print-directory -k checks $(SIGNOFF_CHECKS)
+	$(MAKE) --no-print-directory -k checks check-bank-pin-markers $(SIGNOFF_CHECKS)

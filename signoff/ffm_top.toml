@@ -1,13 +1,16 @@
 include = ["signoff/ffm_top.limits.toml", "signoff/ffm_top.sources.toml"]
 design = "designs/ffm_top.json"
+# The top reads four slices and their 64 banks flat in its decks: longer time-outs
+patience = 3
 
 [vars]
 slice_views = "build/ffm_slice/results"
+top_build = "build/ffm_top"
 
 [files]
-synth = "build/ffm_top/synth.v"
-odb = "build/ffm_top/final.odb"
-gds = "build/ffm_top/final.gds"
+synth = "$top_build/synth.v"
+odb = "$top_build/final.odb"
+gds = "$top_build/final.gds"
 
 # Modes
 [[mode]]

@@ -55,6 +55,11 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 log_cmd estimate_parasitics -placement
 
+# Port registers at the early end of the tree go behind delay buffers of their own
+source $::env(FLOW_DIR)/port_clock.tcl
+detailed_placement
+log_cmd estimate_parasitics -placement
+
 # Clock latency with the slices' registers counted behind their clk pins, at each corner
 set report $::env(REPORTS_DIR)/4_cts_clock.rpt
 report_clock_latency -include_internal_latency > $report

@@ -42,10 +42,10 @@ TOP_FLOORPLAN_INPUTS = flow/ffm_top/config.mk flow/ffm_top/die_size.tcl flow/ffm
 	$(wildcard constraints/ffm_top/*.sdc)
 TOP_PLACE_INPUTS = flow/ffm_top/config.mk flow/ffm_top/scan_stitch.tcl flow/ffm_top/pins.tcl \
 	flow/ffm_top/scan_enable.tcl flow/ffm_top/scan_enable_restore.tcl
-TOP_CTS_INPUTS = flow/ffm_top/config.mk flow/ffm_top/slice_clock.tcl flow/ffm_top/cts_timing.tcl \
+TOP_CTS_INPUTS = flow/ffm_top/config.mk flow/ffm_top/slice_clock.tcl flow/ffm_top/cts_timing.tcl flow/ffm_top/port_clock.tcl \
 	flow/common/scan_enable_free.tcl flow/common/scan_enable_low.tcl $(wildcard constraints/ffm_top/*.sdc)
 TOP_ROUTE_INPUTS = flow/ffm_top/config.mk
-TOP_FINAL_INPUTS = flow/ffm_top/config.mk flow/ffm_top/final_timing.tcl $(TOP_SLICE_GDS)
+TOP_FINAL_INPUTS = flow/ffm_top/config.mk flow/ffm_top/final_timing.tcl flow/ffm_top/final_eco.tcl $(TOP_SLICE_GDS)
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when the hash changes.
 define top_stamp
@@ -84,8 +84,14 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.hash
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS) do-route
 
+# The final report, then two rounds of the ECO on the routed database, each followed by
+# the final report on its result (extraction at each corner), then the GDS
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS) do-finish
+	for round in 1 2; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ffm_top/final_eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round || exit 1; \
+	  $(TOP_ORFS) do-6_report || exit 1; \
+	done
 	$(TOP_ORFS) do-gds
 
 # Files named in the sign-off configuration

@@ -135,12 +135,23 @@ module ffm_final_sum #(
   assign result_request = request_q;
   assign result_score = total_q + request_sum_q;
 
+`ifndef SYNTHESIS
+  // Simulation checks start once a reset has been seen: before it the registers,
+  // reset_n among them, hold whatever they powered up with.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_on <= 1'b1;
+  end
+
   // A score may only use a request sum whose steps have all been accumulated.
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!pair_valid_q || retire_entry[3:1] == 3'b111 || request_done[retire_entry[4]])
         else $error("score formed from an unfinished request sum");
     end
   end
+`endif
 
 endmodule

@@ -53,14 +53,25 @@ module ffm_group_queue (
   assign issue_entry = entry_q[issue_q[3:0]];
   assign retire_entry = entry_q[retire_q[3:0]];
 
+`ifndef SYNTHESIS
+  // Simulation checks start once a reset has been seen: before it the registers,
+  // reset_n among them, hold whatever they powered up with.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_on <= 1'b1;
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!push || write_q - retire_q < 5'(DEPTH))
         else $error("group queue overflow");
       assert (!retire_take || retire_q != issue_q)
         else $error("group retired before it was issued");
     end
   end
+`endif
 
 endmodule

@@ -117,12 +117,23 @@ module ffm_result_queue (
   assign pop_request = shown_q.request;
   assign credit_cand = credit_q;
 
+`ifndef SYNTHESIS
+  // Simulation checks start once a reset has been seen: before it the registers,
+  // reset_n among them, hold whatever they powered up with.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_on <= 1'b1;
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!push || (write_q == 4'(DEPTH - 1) ? '0 : write_q + 4'd1) != read_q)
         else $error("result queue overflow");
     end
   end
+`endif
 
 endmodule

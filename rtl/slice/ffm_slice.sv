@@ -246,10 +246,21 @@ module ffm_slice #(
   // scan chains are stitched after synthesis
   assign scan_out = '0;
 
+`ifndef SYNTHESIS
+  // Simulation checks start once a reset has been seen: before it the registers,
+  // reset_n_q among them, hold whatever they powered up with.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n_q)
+      checks_on <= 1'b1;
+  end
+
   // A second res_ready within two cycles of a pulse would pop a result that the user has not
   // seen yet, because the registered pulse takes effect a cycle late.
-  assert property (@(posedge clk) disable iff (!reset_n_q)
+  assert property (@(posedge clk) disable iff (!reset_n_q || !checks_on)
     !(res_ready && res_valid && ($past(res_ready && res_valid) || $past(res_ready && res_valid, 2))))
     else $error("res_ready pulsed again within two cycles");
+`endif
 
 endmodule

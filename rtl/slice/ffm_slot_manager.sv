@@ -197,14 +197,25 @@ module ffm_slot_manager (
   assign request_done = done_q;
   assign credit_req = credit_q;
 
+`ifndef SYNTHESIS
+  // Simulation checks start once a reset has been seen: before it the registers,
+  // reset_n among them, hold whatever they powered up with.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_on <= 1'b1;
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!candidate_start || free_q[next_slot_q])
         else $error("candidate given a slot that is not free");
       assert (!request_start || !busy_q[~latest_q])
         else $error("request given a slot that is still in use");
     end
   end
+`endif
 
 endmodule

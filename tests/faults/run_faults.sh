@@ -35,6 +35,22 @@ expect_failure "utilization, one lane removed" \
   python3 scripts/check_utilization.py $faults/slice_lane_removed.odb
 expect_failure "channel width, east slices 4 um further east" \
   python3 scripts/check_channels.py $faults/top_wide_channel.odb
+mkdir -p $faults/markers_off_pin
+cat >$faults/markers_off_pin/window0.lyrdb <<'MARKERS'
+<?xml version="1.0" encoding="utf-8"?>
+<report-database>
+ <items>
+  <item>
+   <category>'M4.W.3'</category>
+   <values>
+    <value>edge: (2.000,2.000;2.216,2.000)</value>
+   </values>
+  </item>
+ </items>
+</report-database>
+MARKERS
+expect_failure "bank pin markers, one marker off every bank pin" \
+  python3 scripts/check_bank_pin_markers.py "$top" "$slice" $faults/markers_off_pin
 
 if [ $passed -ne 0 ]; then
   echo "FAIL faults: $passed checks did not fail on their bad input"

@@ -1,0 +1,57 @@
+Top routing and the first full sign-off runs
+============================================
+
+``top_route_1`` routed the tree of ``top_cts_4`` (``make top-final``, 43.5 minutes at
+four threads): global route without overflow (M2 23.8 %, M4 26.2 %, M6 21.8 %, M7 0.4 %
+of the resources), 957 more hold buffers at global route, detailed route from 3,425
+violations after the first pass to 0 after the fourth. The flow's final report on the
+extracted parasitics gave setup +26.7 ps at SS and hold -5.5 ps at FF; 24,285 instances
+with taps and filler left out of the count of 91,016.
+
+A full ``signoff run signoff/ffm_top.toml`` of it (26.5 minutes at ``-j 6``) gave:
+
+.. code-block:: text
+
+   PASS lock, size, design, coverage, bench, mutants, goals
+   fail hold/func/FF: -0.000841 ns, scan_in[2] to u_merger.taken_result[42]$_DFF_P_/SI; 3 of 8152 endpoints
+   fail port_skew/func/SS/clk: 0.0473 ns (at most 0.04715), u_ingress.data_west[222]$_DFF_P_/CLK
+   fail port_skew/func/FF/clk: 0.05097 ns (at most 0.04715); 38 of 580 port registers over
+   fail slew/func/TT: 61.519 ps (at most 60), u_dispatcher.bus_valid[3]$_SDFF_PP0_/CLK; 2 of 2508 pins
+   fail slew/func/SS: 16 pins over; worst _07079_/Y 0.3654 ns (at most 0.32)
+   fail macros: 32 of 3168 macro inputs differ from the synthesised netlist: u_slice3/scan_in[0], ...
+   fail synth/test=workload: fails from seed1, seed2, ones: ffm_result_queue.sv:124: result queue overflow
+   fail rule/M4.W.3: 6998 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+   error drop/VDD: power.sources: ['M7', 397.008, 20.0] lies on no wire of VDD
+
+LVS, routing, grid, placement, macros, crossings, antenna, structure, constraints,
+exceptions and power passed (their pending rows had nothing left under them).
+
+Diagnosis, item by item:
+
+- Port skew. The ingress west data registers sit at the late end of the tree, 47 to
+  51 ps after the mean register arrival. The placement estimate at the tree had put
+  them 20 ps earlier against the mean, so the balance at the tree alone does not hold.
+- Gate-level runs. Every run stops at the first clock edge (472 ps): the slice's
+  simulation assertions are gated by its reset register, which in the top's runs
+  powers up at a random value before the top's reset reaches the slices. The
+  assertions now wait for a first reset (RTL, slice, simulation code only; the
+  synthesized netlist is unchanged).
+- Macro inputs. The slices' scan inputs are tied low in the RTL and driven by the
+  top's chains in the layout. ``[[inserted]]`` takes ports only, so these pins of a
+  hardened block cannot be named: a tool limitation, listed with the scan shift
+  simulation through all four slices standing in.
+- M4.W.3. Every marker lies on an M4 pin of a slice bank: the slice's grid lands
+  on the bank pins with 0.216 x 0.096 um pads, and the top's run, unlike the slice's,
+  does not put the banks' LEF pins into the slices' GDS. The slice's own run of the
+  same GDS passes. A tool limitation, listed; ``scripts/check_bank_pin_markers.py``
+  stands in (9,108 markers in the marker files, all on the 11,840 bank pins).
+- IR drop. The feed points had been written from the placed database, where an
+  extra M7 strap reached the east edge; they are written again from the routed one.
+
+``top_route_2`` is the same flow with the early port registers delayed at the tree
+(``port_clock.tcl``). It reached setup +18.4 ps and hold -16.0 ps in the final
+report, and a partial sign-off (slack, clocks, electrical) gave port skew 59.3 ps
+at SS with 139 port registers over the bar, all late ones at the west end of the
+spine, a clock slew of 82 ps at TT on one dispatcher register, and nine data pins
+over the slew limit. The balance therefore moves to an ECO on the routed database
+(``final_eco.tcl``), which works on the extracted arrivals.
