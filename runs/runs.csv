@@ -19,3 +19,11 @@ top_cts_1,ffm_top,clock tree,-0.052,-0.052,+0.0147,,,,"slice pins on the tree bu
 top_cts_2,ffm_top,clock tree,,,-0.0049,,,,"failed: RSZ-0060 at 3,678 hold buffers (ceiling a fifth of the instances); skid output entry without gate"
 top_cts_3,ffm_top,clock tree,-0.029,-0.064,+0.0093,,,,"hold ceiling 40 %; ingress west gate enable (in_valid) misses -29.3 ps; 3,721 hold buffers"
 top_cts_4,ffm_top,clock tree,0.000,0.000,+0.0146,,,,"ingress data registers ungated: setup met, hold after 4,847 buffers; register tree spread 106 ps at SS"
+top_route_1,ffm_top,final,+0.0267,0.000,-0.0055,0,0,90255,"make top-final 43.5 min; GRT no overflow, 957 more hold buffers; DRT 3,425 -> 0 in 5 passes; 24,285 instances without fill"
+top_signoff_1,ffm_top,sign-off,,,-0.0008,,6998,,"full run of top_route_1 (26.5 min): LVS, routing, grid, placement, crossings, power pass; hold -0.8 ps (3 SI endpoints), port skew 47.3-51.0 ps (bar 47.15), clock slew 61.5 ps TT, 16 data slews over; gate-level runs stop on slice assertions before reset; M4.W.3 markers on slice bank pins; 32 slice scan inputs differ from the RTL; stale IR feed points"
+top_route_2,ffm_top,final,+0.0184,0.000,-0.0160,0,0,90264,"early port registers delayed at the tree; partial sign-off: port skew 59.3 ps SS (139 late registers at the west end), clock slew 82 ps TT, 9 data slews over"
+top_eco_test_1,ffm_top,ECO,,,,,,,"hold ECO on top_route_1: 94 hold buffers; detailed route stopped with DRT-1231 (pin beside a new buffer without access point); neighbours' nets are rerouted since"
+slice_rebuild_2,ffm_slice,final,,,,,,,"make slice after the simulation-only RTL change: synthesis, placement and final database identical to slice_route_2 (same odb checksum); GDS differs only in its header date"
+slice_signoff_3,ffm_slice,sign-off,+0.035,,+0.007,,0,3997,"SIGNOFF PASS ffm_slice at the frozen RTL (29 passed): port skew 35.1 ps, clock slew 27.7 ps, IR 0.46 %, power 80.2 mW"
+top_eco_1,ffm_top,ECO,+0.0193,0.000,-0.0122,0,0,90289,"final_eco.tcl round 1 on top_route_2 (26 min): 11 late and 11 early port groups, 15 clock pins buffered, 6 slew and 207 hold buffers; port registers -17.1 to +51.1 ps of the mean (estimate); round 2 stopped on a clock pin without a net"
+flat_final_1,ffm_top+ffm_slice,sign-off,+0.0403,0.000,-0.0258,,,,"flat timing script on both final netlists and the signoff SPEFs: hold misses at 6 top registers (TNS -53.3 ps), none in a slice; 1,274 unannotated drivers are CTS dummy loads, tie cells and unread inputs"

@@ -55,3 +55,30 @@ at SS with 139 port registers over the bar, all late ones at the west end of the
 spine, a clock slew of 82 ps at TT on one dispatcher register, and nine data pins
 over the slew limit. The balance therefore moves to an ECO on the routed database
 (``final_eco.tcl``), which works on the extracted arrivals.
+
+ECO on the routed top (``top_eco_1``)
+--------------------------------------
+
+``final_eco.tcl`` on ``top_route_2``, one round, 26 minutes (detailed route of the
+touched nets and their neighbours 2,294 -> 160 -> 133 -> 6 -> 0 violations):
+
+.. code-block:: text
+
+   [INFO FLW-0983] ECO: clk mean register arrival 517.9 ps at the slow corner; port registers from -26.4 to +65.7 ps of it; 11 late groups to tap higher, 0 late registers without a tap, 11 early groups
+   [INFO FLW-0985] ECO: worst hold slack -16.0 ps
+   [INFO RSZ-0034] Found 14 slew violations.
+   [INFO RSZ-0038] Inserted 6 buffers in 14 nets.
+   [INFO RSZ-0046] Found 272 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 207 hold buffers.
+   [INFO FLW-0988] ECO: 4319 cells beside the new ones
+   [INFO FLW-0986] ECO: 250 new cells, 1853 nets to route again
+
+The final report on the new extraction gave setup +19.3 ps and hold -12.2 ps, and
+the measurement of a second round put the port registers at -17.1 to +51.1 ps of the
+mean (from -26.4 to +65.7). Two things fell short. The hold repair saw the rerouted
+nets without parasitics and called them met (+10.2 ps), which extraction did not
+confirm; and a late group fed from one level up still arrives late where the whole
+west end of the tree is late, while 168 registers found no level that helps. The
+second round then stopped on a clock pin without a net (``invalid command name
+"NULL"`` at the late-group taps), so the flow runs one round, and the second round,
+with parasitics estimated on the rerouted nets, is open work.

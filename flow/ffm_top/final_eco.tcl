@@ -200,6 +200,13 @@ foreach pin [all_registers -clock_pins] {
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::info FLW 985 [format "ECO: worst hold slack %.1f ps" $hold_before]
 
+# Nothing to mend: the database goes on unchanged.
+if {[llength $taps] == 0 && [dict size $early_groups] == 0 && [llength $slow_sinks] == 0 && $hold_before >= 0.0} {
+  utl::info FLW 989 "ECO: nothing to mend; the database is written unchanged"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  return
+}
+
 # Edits
 remove_fillers
 set unlocked {}
@@ -319,7 +326,15 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
 }
 global_connect
-if {![design_is_routed]} {
-  utl::error FLW 987 "ECO: nets left unrouted"
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  utl::error FLW 987 "ECO: $unrouted nets left unrouted"
 }
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

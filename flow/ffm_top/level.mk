@@ -84,14 +84,13 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.hash
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS) do-route
 
-# The final report, then two rounds of the ECO on the routed database, each followed by
-# the final report on its result (extraction at each corner), then the GDS
+# The final report, then one round of the ECO on the routed database, the final report
+# again on its result (extraction at each corner), then the GDS. A second round stopped
+# on a clock pin without a net (see runs/top_route.rst) and is not run.
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS) do-finish
-	for round in 1 2; do \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ffm_top/final_eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round || exit 1; \
-	  $(TOP_ORFS) do-6_report || exit 1; \
-	done
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ffm_top/final_eco.tcl RUN_LOG_NAME_STEM=6_eco_1
+	$(TOP_ORFS) do-6_report
 	$(TOP_ORFS) do-gds
 
 # Files named in the sign-off configuration
