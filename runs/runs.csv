@@ -27,3 +27,4 @@ slice_rebuild_2,ffm_slice,final,,,,,,,"make slice after the simulation-only RTL 
 slice_signoff_3,ffm_slice,sign-off,+0.035,,+0.007,,0,3997,"SIGNOFF PASS ffm_slice at the frozen RTL (29 passed): port skew 35.1 ps, clock slew 27.7 ps, IR 0.46 %, power 80.2 mW"
 top_eco_1,ffm_top,ECO,+0.0193,0.000,-0.0122,0,0,90289,"final_eco.tcl round 1 on top_route_2 (26 min): 11 late and 11 early port groups, 15 clock pins buffered, 6 slew and 207 hold buffers; port registers -17.1 to +51.1 ps of the mean (estimate); round 2 stopped on a clock pin without a net"
 flat_final_1,ffm_top+ffm_slice,sign-off,+0.0403,0.000,-0.0258,,,,"flat timing script on both final netlists and the signoff SPEFs: hold misses at 6 top registers (TNS -53.3 ps), none in a slice; 1,274 unannotated drivers are CTS dummy loads, tie cells and unread inputs"
+top_signoff_2,ffm_top,sign-off,+0.0102,,-0.0084,0,7284,2272,"SIGNOFF OPEN ffm_top (22 passed): hold 1 endpoint a corner, port skew 48.8 ps, clock slew 61.2 ps TT, 10 data slews, IR VDD 7.9 % VSS 11.0 %, tool items equiv/rtl macros and DRC M4.W.3 on bank pins; LVS, routing, grid, gatesim pass"

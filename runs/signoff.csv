@@ -12,3 +12,19 @@ ffm_slice,setup_slack_ns,0.034618
 ffm_slice,synth_cells,22948
 ffm_slice,timed_endpoints,18873
 ffm_slice,wire_length_um,237523
+ffm_top,bench_cycles_per_beat,1
+ffm_top,bench_workload_end_ns,49155.8
+ffm_top,bench_workload_start_ns,73.554
+ffm_top,cell_area_um2,2271.68
+ffm_top,core_area_um2,111450
+ffm_top,die_area_um2,111898
+ffm_top,excepted_endpoints,496
+ffm_top,exceptions,10
+ffm_top,hold_slack_ns,-0.008364
+ffm_top,max_delays_ns,0.943
+ffm_top,period_ns,0.943
+ffm_top,power_mw,368.281
+ffm_top,setup_slack_ns,0.010243
+ffm_top,synth_cells,8239
+ffm_top,timed_endpoints,16512
+ffm_top,wire_length_um,406236

@@ -82,3 +82,36 @@ west end of the tree is late, while 168 registers found no level that helps. The
 second round then stopped on a clock pin without a net (``invalid command name
 "NULL"`` at the late-group taps), so the flow runs one round, and the second round,
 with parasitics estimated on the rerouted nets, is open work.
+
+Full sign-off of the routed top after the ECO (``top_signoff_2``)
+------------------------------------------------------------------
+
+``signoff run signoff/ffm_top.toml --record`` on the database of ``top_eco_1`` at
+commit ``9d36bbb`` (17.6 minutes at ``-j 10``), with the slice's own run at the frozen
+RTL (``slice_signoff_3``, SIGNOFF PASS) under ``build/signoff/ffm_slice``:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.008364 ns (at least 0), scan_in[2] to u_merger.taken_result[42]$_DFF_P_/SI; 1 of 8152 endpoints miss
+   fail hold/func/SS: -0.000813 ns (at least 0), in_data[439] to u_ingress.data_east[183]$_DFF_P_/D; 1 of 8152 endpoints miss
+   fail port_skew/func/SS/clk: 0.048791 ns (at most 0.04715), u_ingress.data_east[22]$_DFF_P_/CLK at 0.532, mean 0.4832; 8 of 580 port registers over
+   fail slew/func/TT: 61.211 ps (at most 60), u_ingress.data_west[228]$_DFF_P_/CLK; 10 of 2508 pins over
+   fail slew/func/SS: 10 pins over; worst _07079_/Y 0.3532 ns (at most 0.32), _06883_/Y 0.3517 ns (at most 0.32)
+   fail drop/VDD: 7.935 % (at most 2), 55.5 mV at u_slice2 (106.02, 52.324)
+   fail drop/VSS: 11.023 % (at most 2), 77.2 mV at u_slice2 (106.02, 51.46)
+   fail macros: 32 of 3168 macro inputs differ from the synthesised netlist: u_slice3/scan_in[0], ...
+   fail rule/M4.W.3: 7284 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+   SIGNOFF OPEN ffm_top (not signed off): 22 passed; open: equiv, rtl, ir, drc, slack, clocks, electrical
+
+Setup +10.2 ps at SS; power 368.3 mW on the workload (the macros' share is from
+typical-only views, an estimate). Against ``top_signoff_1`` the ECO brought port
+skew from 51.0 ps (38 registers over at FF) to 48.8 ps (8 at SS), the gate-level runs
+pass, and the feed points now all lie on the grid. Clock slew rose from 61.5 ps on
+2 pins to 61.2 ps on 10, at the registers behind the ECO's tap buffers.
+``scripts/check_bank_pin_markers.py`` puts all 9,430 M4.W.3 markers of this run on
+the slices' bank pins.
+
+The static drop is the largest miss. The slices take their current from the top's
+M7 straps (0.544 um every 10.8 um) through the vias onto their seven M6 pin straps a
+rail, fed from M8 every 40 um; the worst point is at the middle of a south slice.
+The next floorplan change is more metal and vias over the slices.

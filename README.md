@@ -10,59 +10,84 @@ our own Tcl hooks. The design has two levels: `ffm_slice` (sixteen 256x32 banks
 and four lanes, hardened and placed four times) and `ffm_top` (landing buffer of
 four 64x256 macros, dispatcher, merger, registers and clock crossings).
 
-![Placed slice: sixteen banks along the north edge, logic band below, pins at the east end of the south edge](doc/images/ffm_slice_placed.png)
+![Routed top: four slices (R0, MY, MX, R180) around the spine, landing-buffer macros at its ends, top logic between them](doc/images/ffm_top_routed.png)
 
-The placed top (`doc/images/ffm_top_placed.png`) has the four slices around a spine that holds the landing-buffer halves at its ends and the top logic at its centre.
+**Status: not signed off.** The slice reads SIGNOFF PASS (29 checks). The top is
+routed to GDS and its full `signoff run` reads SIGNOFF OPEN: 22 checks pass, and what
+fails is all listed in `signoff/pending` with its figure: hold at one endpoint per
+corner (-8.4 ps worst), port-register skew and clock-pin slew by 1.6 and 1.2 ps, ten
+data pins over the slew limit, static IR drop, and three items that the command cannot
+judge here (rows starting with `tool:`, each with a stand-in check).
 
-**Status: the slice reads SIGNOFF PASS; the unit is not signed off.** Both levels are placed on their designed floorplans,
-and both benches, coverage and mutants pass. The slice is routed to GDS, and its
-full `signoff run` passes every design check: slack in both modes at every corner
-(setup +34.6 ps at SS, hold +6.8 ps at FF), clocks, electrical, IR drop 0.46 %,
-DRC deck, LVS and routing. The top's tree, routing and sign-off are still open.
+RTL freeze: commit `7d5c243`. After it, an RTL change needs a reason from a report,
+a review finding or a failing test.
 
 ## Targets and measured results
 
-Figures come from commit `a06231f` and the runs named in `runs/runs.csv`. Timing figures are at SS 0.63 V 100 C with 5 % OCV and
-the specification's uncertainty, with ideal clocks before the tree.
+Figures come from commit `9d36bbb` (RTL as frozen at `7d5c243`) and the runs named in
+`runs/runs.csv` (records in `runs/*.rst`, sign-off figures in `runs/signoff.csv`).
+Timing is with extracted parasitics, 5 % OCV and the specification's uncertainty, at
+SS 0.63 V 100 C (setup) and FF (hold) unless named. Paths through the
+landing-buffer macros rest on their typical-only view (10 % derate) and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 0.943 ns (1.06 GHz) | slice placed WNS 0.000 ns, TNS 0; top placed, its own paths +0.085 ns (paths at slice pins wait for the slice's clock-tree views) | slice_place_1, top_place_2 |
-| slice clock tree | sign-off clocks bar: port registers within 47 ps of the mean | own tree: setup +0.017 ns at SS, hold +0.015 ns, port registers within 27 ps (SS) and 19 ps (FF) of the mean, placement parasitics; global route: setup +0.001 ns, hold +0.012 ns, no overflow | slice_cts_3, slice_grt_1 |
-| slice sign-off timing | no negative slack, both modes, every corner | setup +0.035 ns at SS, hold +0.007 ns at FF, shift setup +5.7 ns; port-register skew 35 ps (bar 47), clock slew 27.7 ps (bar 60) | slice_signoff_1 |
-| slice IR drop | 1.0 % | 0.46 % (80.2 mW on the workload) | slice_signoff_1 |
-| flat hold across levels | no negative slack | placed netlists -0.017 ns before hold repair; not yet run on SPEF | flat_place_1 |
+| core clock, slice | 0.943 ns, no negative slack, both modes, every corner | setup +34.6 ps SS, hold +6.8 ps FF, shift setup +5.7 ns | slice_signoff_3 |
+| core clock, top | as above | setup +10.2 ps SS; hold -8.4 ps FF and -0.8 ps SS, one endpoint each | top_signoff_2 |
+| port-register skew | within 47.15 ps of the mean arrival | slice 35.1 ps; top 48.8 ps SS, 8 of 580 port registers over | slice_signoff_3, top_signoff_2 |
+| clock-pin slew at TT | 60 ps | slice 27.7 ps; top 61.2 ps, 10 of 2,508 pins over | slice_signoff_3, top_signoff_2 |
+| static IR drop | slice 1.0 %, top 2.0 % | slice 0.46 %; top VDD 7.9 %, VSS 11.0 % | slice_signoff_3, top_signoff_2 |
+| flat timing across the levels | no negative slack | setup +40.3 ps SS, hold -25.8 ps FF at 6 top registers, none inside a slice | `make check-flat-timing` (flat_final_1) |
+| power | no limit | slice 80.2 mW on its workload; unit 368.3 mW with four slices (estimate: the macros have typical-only views) | slice_signoff_3, top_signoff_2 |
 | throughput, unit | 1.0 cycle per beat at most | 1.000000 (100 requests x 64 candidates, in_ready never fell) | top bench, +test=workload |
 | throughput, slice | 31 cycles per candidate at most | 28.878 (15th to 64th result; 31 in steady state) | slice bench, +test=workload |
-| slice size | about 22,000 cells, at most 44,000 | 22,838 at the first synthesis, LANES = 4 | slice_synth_1 |
-| top size | about 12,000 cells, at most 24,000 | 8,228 after synthesis, 11,811 placed | top_place_2 |
-| slice floorplan | 2:1 at 46 % | 201.96 x 100.98 um, 45.84 % | `make check-utilization` |
+| slice size | about 22,000 cells, at most 44,000 | 22,838 at the first synthesis, LANES = 4; 29,436 placed cells routed | slice_synth_1, slice_signoff_3 |
+| top size | about 12,000 cells, at most 24,000 | 8,239 after synthesis; 7,857 logic cells in signoff's count, 17,138 placed cells routed | top_signoff_2 |
+| outlines | slice 2:1 at 46 % | slice die 201.96 x 100.98 um, placed at 46.15 %; top die 423.92 x 263.96 um | `make check-utilization` |
 | M6 reserved in the slice | a third of the tracks | 33.5 % in six bands between strap pairs | `make slice-check` |
 | channels between slices | at most 12 um | 9.96 um | `make check-channels` |
-| SLVT share | at most 35 % | slice 24.9 %, top 11.2 % (placed) | `make check-slvt-slice check-slvt-top` |
-| scan | full scan, slice 8 chains, top 9 | every flop on a chain; shift simulation passes through all chains, top chains through all four slices | `make check-scan-slice check-scan-top` |
-| static IR drop, top | 2.0 % | not measured yet | open |
+| SLVT share | at most 35 % | slice 20.1 %, top 2.7 % (routed) | `make check-slvt-slice check-slvt-top` |
+| scan | full scan, slice 8 chains, top 9 | shift simulation passes through every chain of the routed netlists: slice 8 x 430-431 flops, top chains 0-7 of 2,018-2,019 flops through all four slices, chain 8 of 160 hclk flops | `make check-scan-slice check-scan-top` |
 | coverage | 90 % lines and branches | 100 % and 100 % at both levels | `signoff --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | slice 30/30 and 18/20, top 27/30 and 20/20 | `signoff --only mutants` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the reference model and its
-generated cases, the full-size RTL of both levels, both self-checking benches with
-coverage and mutants, the constraints by mode (`func`, `shift`) at both levels,
-synthesis, scan insertion and stitching, floorplans, power grids and placement at
-both levels, and the own checks listed in the table. `signoff --early` passes on
-the placed slice and on the top's synthesized netlist.
+generated cases, the full-size RTL of both levels (frozen), both self-checking
+benches with coverage and mutants, constraints by mode (`func`, `shift`), synthesis,
+scan insertion and stitching, floorplans, power grids, placement, clock trees and
+routing to GDS at both levels, the routed-database ECO stage of the top, and the own
+checks in the table. At the top, the full run passes LVS, routing, grid, placement,
+macros, crossings, structure, constraints, exceptions, power, gate-level runs, bench,
+coverage and mutants. `signoff --early` passes on the placed slice and on the top's
+synthesized netlist. `make signoff` rebuilds both levels and runs both sign-offs and
+the own checks; it has not yet run end to end as one command: its steps (`make slice`,
+the top's stages, both `signoff run`s, the own checks) were run one by one for the
+figures here.
 
-Open, each also a row in `signoff/pending`:
+Open, each a row in `signoff/pending`:
 
-- Nothing at the slice: its full run at commit `cb924c8` reads SIGNOFF PASS (29
-  checks passed). Its hold margin is thin (+6.8 ps at bank address pins), and the
-  flat timing across the levels may read a few ps worse.
-- The top's clock tree (setting each slice clock pin early by the slice's
-  insertion delay of 250, 192 and 159 ps at SS, TT and FF), routing and full
-  `signoff run`, the top's IR drop, and flat timing on extracted parasitics.
+- Top hold at one endpoint (-8.4 ps FF, scan_in[2] to a merger register's SI) and
+  -0.8 ps SS at an ingress register. Flat timing at FF misses hold at six top
+  registers, worst -25.8 ps on the same merger register, and at none inside a slice.
+  The ECO's hold repair ran without parasitics on the nets it had rerouted.
+- Top port-register skew (48.8 ps against 47.15) and clock slew (61.2 ps against 60)
+  at the west end of the spine, where the register tree arrives late; ten data pins
+  over the slew limit.
+- Top static IR drop, 7.9 % on VDD and 11.0 % on VSS against 2.0 %: the slices draw
+  their current through the top's M7 straps alone. The grid over the slices is the
+  next floorplan change.
+- Tool limits, each with a stand-in check: the top's equivalence and RTL comparison
+  cannot take the slices' scan inputs as inserted (scan shift simulation through all
+  four slices stands in), and the top's DRC reads the slices' banks without their LEF
+  pins, so the slice grid's pads on them break M4.W.3 (every marker lies on a bank
+  pin: `make check-bank-pin-markers`; the slice's own run of the same GDS passes).
 - The two ECOs, which follow the base sign-off.
+
+The register tree of the top spreads over about 100 ps and the top holds about 5,200
+hold buffers (4,726 after the tree, 294 at global route, 207 in the ECO); a tighter
+tree is open work. The slice's hold margin is thin (+6.8 ps).
 
 The mutants that survive change nothing that the specification lets a port show:
 the order FIFO's pointer wrap bit and the merger's skid-room term (candidates go
@@ -79,8 +104,9 @@ project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make slice-place`, `make slice-cts`, ... | the slice's flow stages under `build/ffm_slice` |
-| `make top-place` | the top's flow on the slice's views under `build/ffm_top`; before the slice is routed, `make slice-views-placed` and then `make top-place top-timing TOP_SLICE_VIEWS=build/ffm_slice/abstract_placed` |
+| `make slice`, `make slice-place`, `make slice-cts`, ... | the slice's flow and its views (LEF, Liberty a corner per session, GDS, netlist, SPEF, SDC) under `build/ffm_slice` |
+| `make top`, `make top-place`, `make top-cts`, ... | the top's flow on the slice's views under `build/ffm_top`, with the ECO on the routed database in its final stage |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at both levels, then the own checks on the final databases; hours |
 | `make checks` | the own checks: four-state reset check, lane bench, model tests, scan shift, flat timing, SLVT, utilization, channels |
 | `make ci` | what CI runs (`.ci/run`): function checks of both levels, the slice through placement with its floorplan check, and `signoff --early` at both levels |
 | `signoff run signoff/ffm_slice.toml` | the full sign-off of a level (from the project root) |
