@@ -31,7 +31,7 @@ check-scan-slice: $(CHECK_SLICE_ODB)
 
 check-scan-top: $(CHECK_TOP_ODB) $(CHECK_SLICE_ODB)
 	python3 scripts/scan_shift_sim.py --odb $(CHECK_TOP_ODB) --odb $(CHECK_SLICE_ODB) --chains 9 --threads $(NUM_CORES) \
-	  --segments '0-7=.,u_slice0,u_slice1,u_slice2,u_slice3' --segments '8=.' --out $(CHECKS)/scan_ffm_top
+	  --segments '0-7=u_slice0,u_slice1,u_slice2,u_slice3,.' --segments '8=.' --out $(CHECKS)/scan_ffm_top
 
 check-flat-timing: $(FLAT_TIMING_INPUTS)
 	scripts/flat_timing.sh -o $(CHECKS)/flat_timing $(FLAT_TIMING_PARASITICS) $(FLAT_TIMING_INPUTS)

@@ -126,4 +126,4 @@ lib = { slow = "$slice_views/ffm_slice_slow.lib", typical = "$slice_views/ffm_sl
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are stitched by the flow after synthesis; the RTL ties scan_out low"
+reason = "the flow stitches the top's own scan flops after synthesis, chains 0 to 7 from u_slice3's scan_out and chain 8 from scan_in[8], each to its scan_out, which the RTL ties low"

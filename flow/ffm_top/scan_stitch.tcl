@@ -1,5 +1,5 @@
-# Scan chains of the top: 0 to 7 on clk through the top's own flops and then
-# the same chain of slices 0 to 3, chain 8 through the hclk flops
+# Scan chains of the top: 0 to 7 on clk through the same chain of slices 0 to 3
+# and then the top's own flops, chain 8 through the hclk flops
 
 set block [ord::get_db_block]
 
@@ -69,22 +69,6 @@ proc end_at_port {name net} {
     }
   }
   $bterm connect $net
-}
-
-# Slice scan inputs come tied low from the RTL: a tie cell left without loads goes.
-proc drive_from {net iterm} {
-  set old [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-  if {$old eq "NULL" || [llength [$old getBTerms]]} return
-  set remaining [$old getITerms]
-  if {[llength $remaining] == 1} {
-    set inst [[lindex $remaining 0] getInst]
-    if {[string match "TIE*" [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $old
-    }
-  }
 }
 
 proc center {inst} {
@@ -172,14 +156,18 @@ foreach inst $flops {
 }
 
 # A unit stands at its first flop's place.
-proc order_units {unit_list} {
+proc order_units {unit_list {southward 0}} {
   set heads {}
   foreach unit $unit_list {
     lappend heads [lindex $unit 0]
     set members([lindex $unit 0]) $unit
   }
+  set heads [serpentine $heads]
+  if {$southward} {
+    set heads [lreverse $heads]
+  }
   set ordered {}
-  foreach head [serpentine $heads] {
+  foreach head $heads {
     lappend ordered {*}$members($head)
   }
   return $ordered
@@ -188,20 +176,18 @@ proc order_units {unit_list} {
 proc thread {from_net insts} {
   set net $from_net
   foreach inst $insts {
-    drive_from $net [$inst findITerm SI]
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      utl::error FLW 934 "[$inst getName] SI is already on [[$scan_input getNet] getName]"
+    }
+    $scan_input connect $net
     set net [net_of [$inst findITerm QN]]
   }
   return $net
 }
 
-# Chains 0 to 7: the clk flops in eight bands from west to east
-set core_chains 8
-set by_x {}
-foreach unit $units(clk) {
-  lappend by_x [list [lindex [center [lindex $unit 0]] 0] $unit]
-}
-set by_x [lsort -integer -index 0 $by_x]
-set total [llength $by_x]
+# The RTL chains scan_in[7:0] through slices 0 to 3 and leaves slice 3's
+# scan_out unread, so each chain here starts on that net.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ffm_slice"} {
@@ -209,23 +195,60 @@ foreach inst [$block getInsts] {
   }
 }
 set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
-
+set core_chains 8
+set chain_starts {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $total / $core_chains}]
-  set last [expr {($chain + 1) * $total / $core_chains - 1}]
-  set band {}
-  foreach item [lrange $by_x $first $last] {
-    lappend band [lindex $item 1]
-  }
-  set insts [order_units $band]
-  set net [thread [port_net "scan_in\[$chain\]"] $insts]
-
+  set previous [port_net "scan_in\[$chain\]"]
   foreach slice $slices {
-    drive_from $net [$slice findITerm "scan_in\[$chain\]"]
-    set net [net_of [$slice findITerm "scan_out\[$chain\]"]]
+    set net [[$slice findITerm "scan_in\[$chain\]"] getNet]
+    if {$net ne $previous} {
+      utl::error FLW 935 "[$slice getName] scan_in\[$chain\] is not on [$previous getName]"
+    }
+    set previous [net_of [$slice findITerm "scan_out\[$chain\]"]]
   }
+  if {[llength [$previous getITerms]] != 1 || [llength [$previous getBTerms]]} {
+    utl::error FLW 936 "[$previous getName] already reaches past [[lindex $slices end] getName]"
+  }
+  lappend chain_starts $previous
+}
+
+# Chains 0 to 7: the clk flops in eight bands from west to east, of equal flop
+# counts. A synchronizer pair that would overfill a band swaps places with the
+# next single flop.
+set by_x {}
+foreach unit $units(clk) {
+  lappend by_x [list [lindex [center [lindex $unit 0]] 0] $unit]
+}
+set queue {}
+foreach item [lsort -integer -index 0 $by_x] {
+  lappend queue [lindex $item 1]
+}
+set total [llength [concat {*}$queue]]
+set filled 0
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set target [expr {($chain + 1) * $total / $core_chains}]
+  set bands($chain) {}
+  while {$filled < $target && [llength $queue]} {
+    set index 0
+    if {$filled + [llength [lindex $queue 0]] > $target} {
+      set index [lsearch -exact [lmap unit $queue {llength $unit}] 1]
+      if {$index < 0} {
+        set index 0
+      }
+    }
+    set unit [lindex $queue $index]
+    set queue [lreplace $queue $index $index]
+    lappend bands($chain) $unit
+    incr filled [llength $unit]
+  }
+}
+
+# Each band runs from north to south, so it ends near the scan ports.
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set insts [order_units $bands($chain) 1]
+  set net [thread [lindex $chain_starts $chain] $insts]
   end_at_port "scan_out\[$chain\]" $net
-  utl::info FLW 933 "Scan chain $chain: [llength $insts] top flops, then [llength $slices] slices"
+  utl::info FLW 933 "Scan chain $chain: [llength $slices] slices, then [llength $insts] top flops"
 }
 
 # Chain 8: the hclk flops

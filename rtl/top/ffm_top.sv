@@ -82,6 +82,12 @@ module ffm_top (
   logic [3:0]   credit_cand;
   logic [3:0]   credit_req;
 
+  // Scan chains 0 to 7 through the slices
+  logic [7:0]   slice0_scan_out;
+  logic [7:0]   slice1_scan_out;
+  logic [7:0]   slice2_scan_out;
+  logic [7:0]   slice3_scan_out;
+
   // Order FIFO, merger and skid buffer
   logic         head_valid;
   logic [3:0]   head_select;
@@ -339,8 +345,8 @@ module ffm_top (
     .credit_cand (credit_cand[0]),
     .credit_req  (credit_req[0]),
     .scan_en     (scan_en),
-    .scan_in     (8'd0),
-    .scan_out    ()
+    .scan_in     (scan_in[7:0]),
+    .scan_out    (slice0_scan_out)
   );
 
   ffm_slice u_slice1 (
@@ -355,8 +361,8 @@ module ffm_top (
     .credit_cand (credit_cand[1]),
     .credit_req  (credit_req[1]),
     .scan_en     (scan_en),
-    .scan_in     (8'd0),
-    .scan_out    ()
+    .scan_in     (slice0_scan_out),
+    .scan_out    (slice1_scan_out)
   );
 
   ffm_slice u_slice2 (
@@ -371,8 +377,8 @@ module ffm_top (
     .credit_cand (credit_cand[2]),
     .credit_req  (credit_req[2]),
     .scan_en     (scan_en),
-    .scan_in     (8'd0),
-    .scan_out    ()
+    .scan_in     (slice1_scan_out),
+    .scan_out    (slice2_scan_out)
   );
 
   ffm_slice u_slice3 (
@@ -387,11 +393,12 @@ module ffm_top (
     .credit_cand (credit_cand[3]),
     .credit_req  (credit_req[3]),
     .scan_en     (scan_en),
-    .scan_in     (8'd0),
-    .scan_out    ()
+    .scan_in     (slice2_scan_out),
+    .scan_out    (slice3_scan_out)
   );
 
-  // Scan chains are stitched after synthesis
+  // The flow stitches the top's own flops after synthesis: chains 0 to 7 from
+  // slice3_scan_out to scan_out, chain 8 from scan_in[8]. Both stay unread here.
   assign scan_out = 9'd0;
 
 endmodule

@@ -20,7 +20,9 @@ data pins over the slew limit, static IR drop, and three items that the command 
 judge here (rows starting with `tool:`, each with a stand-in check).
 
 RTL freeze: commit `7d5c243`. After it, an RTL change needs a reason from a report,
-a review finding or a failing test.
+a review finding or a failing test. Since then the top's RTL chains `scan_in[7:0]`
+through the four slices, because the equivalence check and the RTL comparison found
+the slices' scan inputs tied low in the RTL but driven by the chains in the netlist.
 
 ## Targets and measured results
 
