@@ -48,6 +48,7 @@ foreach bank [$block getInsts] {
   incr index
 }
 detailed_placement
+source flow/common/scan_reorder.tcl
 
 # The budgets count from the mean clock arrival, which exists only now. ORFS has unset
 # SDC_FILE by this stage, so the path comes as SLICE_SDC.

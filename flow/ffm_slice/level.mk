@@ -33,7 +33,8 @@ SLICE_FLOORPLAN_INPUTS = flow/ffm_slice/config.mk flow/ffm_slice/die_size.tcl fl
 SLICE_PLACE_INPUTS = flow/ffm_slice/config.mk flow/common/scan_stitch.tcl flow/common/scan_enable_free.tcl \
 	flow/common/scan_enable_low.tcl flow/ffm_slice/place_repair.tcl
 SLICE_CTS_INPUTS = flow/ffm_slice/config.mk flow/ffm_slice/cts_setup.tcl flow/ffm_slice/cts_timing.tcl \
-	flow/common/scan_enable_free.tcl flow/common/scan_enable_low.tcl $(wildcard constraints/ffm_slice/*.sdc)
+	flow/common/scan_reorder.tcl flow/common/scan_enable_free.tcl flow/common/scan_enable_low.tcl \
+	$(wildcard constraints/ffm_slice/*.sdc)
 SLICE_ROUTE_INPUTS = flow/ffm_slice/config.mk
 SLICE_FINAL_INPUTS = flow/ffm_slice/config.mk flow/ffm_slice/final_timing.tcl
 SLICE_VIEWS_INPUTS = flow/ffm_slice/views.tcl flow/ffm_slice/abstract.tcl \
