@@ -185,3 +185,104 @@ Covering runs are named by bench and plusarg: the top bench is
        while a transfer is in flight, in every phase). Zero-delay simulation
        cannot show a torn capture itself, so the held copy rests on its
        structure (no reset, load only with acknowledge low outside reset)
+
+
+Revision B
+==========
+
+Revision B changes the architecture after netlist freeze, so it was reviewed in
+the same way, from the requirements, the plan and section Revision B of
+*Ruapehu-FFM interface*. Its rows continue the numbering above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - Every slice counts 13 of R1's candidates when R2, d1 and d2 arrive back
+       to back (the worked example of the reserve). The dispatcher chooses d1
+       in R2's last bus cycle and d2 in d1's last bus cycle. If the record of
+       the last group sent changes only when a group's last beat has gone, d1
+       is judged with c58 before it and waits a cycle, and d2 is judged with
+       R2 before it and takes the kept slot of slice 3, which then counts 14
+       candidates that are not first candidates. The text does not say when the
+       record changes.
+     - medium
+     - The record is written at the edge that ends the cycle in which a group
+       is chosen, to 1 for a request group and 0 for a candidate group. Each
+       look-ahead then sees the kind of the group chosen before it, whatever
+       idle cycles fall between, and a first candidate goes in the cycle after
+       its request's last beat.
+     - top bench ``+test=eco2_first_candidate``
+   * - 19
+     - In the worked example of the reserve, revision A has sent R2 when
+       ``in_ready`` stays low, but revision B still holds R2 in the landing
+       buffer behind c55. Revision B therefore accepts 40 beats fewer (four
+       candidates and a request), not 32. Holding four candidates fewer is
+       true of this stream only. With 54 candidates in R1, revision A holds 56
+       in the slices and revision B 53 (13 in each slice and d1 in a kept
+       slot).
+     - medium
+     - The figure becomes 40 beats. The text states the general bound instead,
+       which is at most 53 candidates in the slices (13 that are not first
+       candidates per slice and one first candidate), and counts the results
+       that must leave before d1 as results taken from the slices.
+     - top bench ``+test=eco2_reserve_example``
+   * - 20
+     - Field 3 is absent, and the schedule puts a pair of field 3 in lane 0 on
+       the last step of a candidate or of a request. Rule 3 of section Absent
+       flags in the slice keeps only the first-step restart apart from the
+       cleared valid. At four lanes every
+       step fills every lane in revision A, so a final stage started by lane
+       0's valid together with the last-step mark works there. In revision B
+       that candidate's score is never formed and its slot is never freed, and
+       a request's sum is never marked complete, so the assertion on request
+       sums fires.
+     - medium
+     - The first-step and last-step marks and the count of accumulated steps
+       travel apart from the lane valid bits, and a flag clears only the
+       lane's accumulate enable.
+     - slice bench ``+test=eco1_absent_fields``
+   * - 21
+     - The flags sit on the pair scheduler's clock leaf. If the gate of that
+       leaf is open only while steps are pending, a request written into an
+       idle slice (the first after a reset, or after a pause) is written in
+       cycles in which the scheduler has nothing to issue. Its flags are not
+       clocked and keep the values of an earlier request or of power-up, so its
+       scores drop or keep the wrong pairs. The plan does not say which gate
+       drives that leaf.
+     - medium
+     - The flags join a leaf beside the pair scheduler whose gate is open in
+       every cycle that writes a beat, or an ungated leaf, and the plan names
+       it. The flag load is enabled by the beat write alone.
+     - slice bench ``+test=eco1_absent_fields``
+   * - 22
+     - The ECO 1 estimate gives 25 hold and slew buffers at about 1.3 per flop,
+       but 17 flops give 22. It counts only added cells, while the bound of 228
+       also counts moved ones. The register of ``bus_data[484]`` goes beside the
+       beat registers at the south edge, where the floorplan left no room
+       (room was left only beside the pair scheduler and the credit logic), so
+       placing it there moves cells that the estimate does not show.
+     - low
+     - The buffer line is corrected, the register is placed with limited
+       displacement, and the ECO 1 run reports added and moved cells
+       separately against the bound of 228.
+     - ECO 1 sign-off (cells added and moved, against the first synthesized
+       netlist)
+   * - 23
+     - In revision A the slices had no register on ``bus_data[484]``, so their
+       views held no setup or hold check there, and the top's path from the
+       dispatcher register to that pin of each slice was closed unchecked. The
+       plan says that the top needs no change for ECO 1, and no estimate or
+       bound covers a repair on those four paths.
+     - low
+     - The revision B top is timed flat with the revision B slice views before
+       ECO 2 is signed off. Any repair on those paths is made by the top's ECO
+       script and counted with ECO 2's cells against the bound of 82.
+     - flat timing script on revision B (SS and FF, ``bus_data[484]`` of every
+       slice listed)

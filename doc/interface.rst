@@ -6,7 +6,9 @@ This is what the unit shows at its ports and registers, in enough detail to
 verify it. The unit takes beats of embedding vectors on a 512-bit valid/ready
 stream, scores every ad candidate, and returns the scores in arrival order on a
 64-bit valid/ready stream. An AHB-Lite slave on the fabric clock holds its
-registers. Structure and derivations are in *Ruapehu-FFM design plan*.
+registers. Structure and derivations are in *Ruapehu-FFM design plan*. The
+sections up to Performance figures describe revision A, the base design, and
+section Revision B gives what the second revision changes.
 
 A transfer on either stream takes place at a rising ``clk`` edge at which both
 valid and ready are high. Budgets below are the time that the outside takes of
@@ -184,8 +186,8 @@ tag bits   in_data     meaning
 =========  ==========  ==========================================================
 3:0        483:480     field, 0 to 15. Fields 0 to 7 are request fields, 8 to 15
                        ad (candidate) fields.
-4          484         absent. Ignored by the base design (see section Late
-                       changes).
+4          484         absent. Ignored by revision A. In revision B it marks a
+                       request field absent (section Revision B).
 7:5        487:485     reserved, ignored.
 31:8       511:488     id: the request id for fields 0 to 7, the candidate id
                        for fields 8 to 15.
@@ -369,8 +371,12 @@ Flow control
 
 ``in_ready`` is high when the core is out of reset, the core's copy of
 CONTROL.ENABLE is 1, and the landing buffer has room for the beats that can still
-arrive before the source sees ``in_ready`` fall. With a well-formed stream and
-``out_ready`` held high, ``in_ready`` never falls. The source may raise and lower
+arrive before the source sees ``in_ready`` fall. With ``out_ready`` held high,
+``in_ready`` stays high for a stream of requests with about 28 candidates or more
+each, as in the sustained workload. Streams of short requests cost the slices more
+cycles than the bus: a request without candidates costs every slice 15 cycles for 8
+on the bus, and four requests of one candidate each cost 91 for 64, so such a
+stream fills the landing buffer and ``in_ready`` falls until the slices catch up. The source may raise and lower
 ``in_valid`` at any time, and ``in_data`` is sampled only in a transfer.
 
 Writing ENABLE to 0 lowers ``in_ready`` once the value has crossed into the core
@@ -404,7 +410,7 @@ writes. Reserved bits read 0 and ignore writes.
      - ID
      - RO
      - 0x4646_4D01
-     - Identity.
+     - Identity: "FFM" and the revision number (0x4646_4D02 in revision B).
    * - 0x004
      - CONFIG
      - 3:0
@@ -911,18 +917,285 @@ If the first synthesis sets ``LANES`` to another value, both goals are restated
 from the lane table in *Ruapehu-FFM design plan*, section Pair schedule.
 
 
-Late changes
-============
+Revision B
+==========
 
-Two revisions follow the base design, and each changes the base's behaviour only
-as stated here.
+Revision B is the base design, revision A, with two functional changes made as
+ECOs on the frozen databases: ECO 1 in the slice and ECO 2 in the top. A revision
+B unit is a revision B top holding four revision B slices. Everything in the
+sections above holds for revision B except what this section changes. No port,
+budget, register address, reset length or figure goal changes.
 
-ECO 1 (slice). In a request-field beat, tag bit 4 set marks that field as absent
-for its request. Every pair that includes an absent field then adds nothing, to
-the request's own sum and to each of its candidates' scores. The beat must still
-be sent, because framing needs all eight fields. The bit is ignored in ad-field
-beats, and the base design ignores it everywhere.
+.. list-table:: What revision B changes
+   :header-rows: 1
+   :widths: 30 30 40
 
-ECO 2 (top). Each slice keeps one candidate slot for the first candidate after a
-new request. Any other candidate group is sent to a slice only while that slice
-has two or more candidate credits. Scores, results and their order do not change.
+   * - item
+     - revision A
+     - revision B
+   * - tag bit 4 (``in_data[484]``) of a request-field beat
+     - ignored
+     - marks that field absent for its request (ECO 1)
+   * - tag bit 4 of an ad-field beat
+     - ignored
+     - ignored
+   * - score of a candidate
+     - sum over all 120 pairs
+     - sum over the pairs that include no absent request field
+   * - a slice's last candidate credit
+     - any candidate group may take it
+     - only a request's first candidate may take it (ECO 2)
+   * - ID
+     - 0x4646_4D01
+     - 0x4646_4D02
+   * - slice input ``bus_data[484]``
+     - not used
+     - registered with the beat, and written to an absent flag by each
+       request-field beat
+
+Identification
+--------------
+
+ID reads 0x4646_4D02 in revision B. Its low byte is the revision number, so
+software can tell whether the unit honours absent fields before it sets bit 4.
+The ID change is made in the top together with ECO 2, and a revision B top is
+only delivered with revision B slices. CONFIG and every other register read as
+in revision A.
+
+Absent request fields (ECO 1)
+-----------------------------
+
+In revision B, tag bit 4 of a request-field beat (fields 0 to 7) marks that field
+as absent for its request. Every pair that includes an absent field adds nothing.
+This applies to the 28 pairs among the request fields, which each slice sums once
+per request, and to the 64 pairs between a request field and an ad field, for
+every candidate of that request. The 28 pairs among the ad fields are not
+affected. The score of a candidate is therefore the sum of v(i,j) . v(j,i) over
+the pairs i < j in which neither i nor j is an absent field of the candidate's
+request. With all eight request fields absent only the ad pairs are left.
+
+Bit 4 of an ad-field beat (fields 8 to 15) is ignored, as in revision A, so an ad
+field is never absent. An absent field's beat must still be sent, because the
+group needs all eight fields, and the values of its vectors do not matter. Bit 4
+never affects framing, and a dropped request group marks nothing.
+
+In the worked example of section Beats, with bit 4 set in the beat of request
+field 1 (tag 0x0000_0111), the pair (0,1) adds nothing, so the score is 3 - 5 = -2
+and ``out_data`` is 0x0000_0002_FFFF_FFFE. With field 0 absent instead (tag
+0x0000_0110), the pairs (0,1) and (0,8) add nothing and the score is -5
+(0x0000_0002_FFFF_FFFB). Bit 4 in the beat of ad field 9 (tag 0x0000_0219)
+changes nothing, and the score stays 6.
+
+Absent flags in the slice
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each slice keeps an absent flag for each of the eight request fields of each of
+its two request slots (slots 14 and 15), sixteen flags in all. They follow these
+rules:
+
+1. A beat of a request group writes the flag of its field (``bus_data[482:480]``)
+   in the group's request slot, with the value of ``bus_data[484]``, at the same
+   clock edge at which its vectors are written into the banks. A candidate group
+   writes no flag.
+2. The flags belong to the request slot. A request group writes all eight flags
+   of its slot, so the next request in that slot replaces every flag of the one
+   before. A flag is not cleared when its slot is freed or when ``credit_req``
+   pulses.
+3. Each step reads the flags of the request slot that it reads from the banks:
+   the group's own slot for a request group, and for a candidate group the slot
+   of the candidate's request. A lane whose pair includes a request field with its
+   flag set gets its valid bit cleared at issue and adds nothing for that step.
+   On a group's first step such a lane still restarts its accumulator, at zero.
+   The first-step and last-step marks and the count of accumulated steps travel
+   apart from the lane valid bits, so a flag clears only the lane's accumulate
+   enable, and a group whose last step has no valid lane still ends, forms its
+   score or request sum, and frees its slot as in revision A.
+4. The schedule does not change. Every group still takes all of its read steps
+   (7 for a request and 23 for a candidate at four lanes), so the cycles, credits
+   and result timing of a slice are those of revision A for every stream.
+5. The flags have no reset, and a core reset leaves them as they are. After
+   power-up or a scan shift they hold any value, which is never used: the first
+   group after a reset is a request group, a request group writes all eight flags
+   of its slot before its first step issues, and every candidate's steps read the
+   slot of a request written since the reset. The register that takes
+   ``bus_data[484]`` is loaded with every beat, like the rest of the beat
+   register, and has no reset either.
+
+A flag write and a step never fall in the same cycle, because a write cycle
+carries no read step. A step also never sees the flags of a later request. A
+request slot is written again only after its ``credit_req``, which requires that
+every candidate of its previous request has left the slice, so while a
+candidate's steps issue, a later request can only be written to the other slot.
+The flags must therefore be chosen by the slot of the group being issued, never by
+the latest request written.
+
+First candidate's slot (ECO 2)
+------------------------------
+
+The dispatcher sends accepted groups strictly in commit order, and a dropped group
+never reaches it. A candidate group is its request's first candidate when the
+group sent just before it was a request group. A request without candidates has
+no first candidate, and in a run of requests with one candidate each, every
+candidate is a first candidate. The dispatcher keeps a one-bit record of the last
+group sent: it is written at the clock edge that ends the cycle in which a group is
+chosen, 1 for a request group and 0 for a candidate group, and the choice of the
+next group sees that value. A first candidate can therefore go in the cycle after
+its request's last beat.
+
+In revision B a candidate group needs a slice with at least two candidate
+credits, except a first candidate, which needs a slice with at least one. This
+keeps the last slot of every slice for a first candidate. The rest of the
+dispatcher works as in revision A:
+
+* The credit counts start at 14 candidate and 2 request credits per slice after a
+  core reset. Each group sent takes one credit from each slice that it goes to,
+  and each pulse of ``credit_cand`` or ``credit_req`` returns one. A first
+  candidate can take a slice's count to 0, and any other candidate leaves it at 1
+  or more.
+* A candidate group goes to the first slice, counting from the round-robin
+  pointer, that has the credits that the group needs, and the pointer then moves
+  to the slice after the chosen one. If no slice has them, the group waits, and
+  every group behind it waits too. The dispatcher decides a cycle ahead from the
+  counts of that cycle, as in revision A.
+* The chosen slice is pushed into the order FIFO as the group starts, as in
+  revision A. The FIFO's room never holds a group back, because the slices hold
+  at most 56 candidates.
+* Request groups need a request credit in every slice, as in revision A.
+* A core reset clears the record of the last group sent. Its reset value is never
+  used, because the first group sent after a reset is always a request group (the
+  framer drops any candidate before it).
+
+Three results follow, and the tests can check them:
+
+1. The n-th candidate group sent after a core reset (counting from 0) goes to
+   slice n mod 4, as in revision A. Results, and with them the credits, come back
+   in the order in which the candidates were sent, so the slice at the pointer
+   always has the most credits. The reserve only delays a group and never sends it
+   to another slice, so the order FIFO holds the same sequence as in revision A.
+2. A slice never counts more than 13 candidates that are not first candidates,
+   since such a candidate is sent only to a slice that counts 12 or fewer.
+3. A first candidate never waits for a candidate credit. Once its request group
+   has been sent, every slice holds that request and at most the one before it,
+   because each slice has two request slots. A slice returns ``credit_req`` for a
+   request only after the ``credit_cand`` of that request's last candidate there,
+   so every candidate still counted belongs to the request before. That request
+   sent its first candidate before its others, and its others only to slices that
+   counted 12 or fewer, so no slice counts more than 13 and every slice has a
+   credit.
+
+Scores, results and their order are those of revision A for every stream. Only the
+time at which a candidate group leaves the dispatcher can differ.
+
+.. list-table:: Corner cases of ECO 2
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - case
+     - stream
+     - outcome in revision B
+   * - request without candidates, then another request
+     - R1, R2, C3, C4
+     - C3 is R2's first candidate and may take a slice's last credit. R1 has no
+       first candidate. C4 needs a slice with two credits.
+   * - requests of zero and one candidate back to back
+     - R1, R2, C3, R4, R5, C6
+     - C3 and C6 are first candidates. Each finds every slice with a credit and
+       goes right after its request group. R4 and R5 may still wait for request
+       credits, as in revision A.
+   * - a slice at exactly one credit
+     - a candidate group at the head while the slice at the pointer has 1
+     - A first candidate takes it, and the count becomes 0. Any other candidate
+       cannot take it, and since the slice at the pointer has the most credits,
+       no other slice has two either, so the group waits until a credit returns.
+   * - groups dropped between
+     - R1, C2 (short), C3
+     - C2 never reaches the dispatcher, so C3 is R1's first candidate.
+
+Worked example of the reserve
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+R1 is followed by its 58 candidates c1 to c58 and then by R2 with its candidates
+d1, d2 and so on, while ``out_ready`` is held low. The output buffer takes two
+results (c1 and c2) from the slices, and then no result leaves.
+
+In revision A, c1 to c58 are sent: 56 of them fill every slot of every slice, and
+c1 and c2 wait in the output buffer. R2 is sent, because each slice still has a
+free request slot. Then d1 finds all four slices at 0 credits. It waits behind
+R1's candidates in every slice until ``out_ready`` rises and c3 leaves slice 2.
+
+In revision B, c1 is R1's first candidate and goes to slice 0. c2 to c52 are sent
+until every slice counts 13, and c53 and c54 take the slots that c1 and c2 left
+in slices 0 and 1. Every slice now has one credit, kept for a first candidate, so
+c55 waits at the dispatcher, with R2 and d1 behind it in the landing buffer. When
+``out_ready`` rises, c3 to c6 leave slices 2, 3, 0 and 1, and c55 to c58 follow
+them into the same slices. R2 is then sent, and d1 takes the kept slot in slice 2
+at once, although R1's candidates still fill the other 13 slots of every slice.
+
+======================================  ==================  ==================
+with ``out_ready`` held low              revision A          revision B
+======================================  ==================  ==================
+candidates sent                          58                  54
+candidates in the slices                 56                  52
+credits per slice (0, 1, 2, 3)           0, 0, 0, 0          1, 1, 1, 1
+STATUS.ORDER                             56                  52
+results that must leave before d1 goes   1 (c3)              4 (c3 to c6)
+======================================  ==================  ==================
+
+The reserve moves the wait of a new request's first candidate from the slots to
+the candidates of the previous request that are still to be sent. It never lets a
+group pass an earlier one, so when the previous request has more candidates than
+the slices can hold, as here, d1 leaves later than in revision A. With the
+results held back, a revision B unit also holds fewer candidates in its slices,
+at most 53 against 56 (13 a slice and one first candidate). In this example it
+holds four fewer, and R2 also waits in the landing buffer, so it accepts 40 beats
+fewer (four candidates and R2) before ``in_ready`` stays low. "Results that must
+leave" in the table counts results taken from the slices; c1 and c2 must also
+leave the output buffer in both revisions.
+
+Throughput of revision B
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The reserve acts only on a slice that counts 13 candidates or more. In the sustained
+workload the slices are faster than the bus (31 cycles a candidate in each slice
+against 32), so a slice holds only the few candidates that it is writing, scoring
+or returning, and no group is ever held back. Revision B then runs the workload
+cycle for cycle as revision A, and ``FIGURE cycles_per_beat`` must be exactly 1.0.
+ECO 1 changes no step, so ``FIGURE cycles_per_candidate`` stays at 28.878 for
+four lanes, whichever fields are absent.
+
+Contention in revision B
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+These rows replace or add to the table of section Ordering and contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - where
+     - what meets
+     - outcome in revision B
+   * - candidate credits
+     - a candidate group and several slices with credits
+     - Round-robin: the first slice from the pointer with two or more credits,
+       or one or more for a first candidate. The pointer moves to the slice after
+       the chosen one. This is always the slice at the pointer.
+   * - slice absent flags
+     - a request beat's flag write and a read step
+     - Never in one cycle: a write cycle carries no read step.
+   * - slice request slot
+     - a later request and the steps of an earlier request's candidates
+     - The later request is written to the other slot. Each step uses the flags
+       of its own request's slot.
+   * - slice request slot
+     - a request written to a slot that held an earlier request
+     - Its eight beats replace all eight flags. Nothing of the earlier request's
+       flags is kept.
+
+Resets in revision B
+^^^^^^^^^^^^^^^^^^^^
+
+A core reset clears the dispatcher's record of the last group sent at its first
+edge, like the credit counts, and leaves the slices' absent flags as they are (see
+the rules above). A fabric reset changes nothing of either ECO. The reset lengths
+of section Resets hold unchanged.

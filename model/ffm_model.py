@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Reference model of Ruapehu-FFM: beat and result formats, scores, ingress framing, slice and dispatcher."""
+"""Reference model of Ruapehu-FFM: beat and result formats, scores, ingress framing, slice and dispatcher.
+
+Revision A is the base design. Revision B honours the absent bit of request-field beats (ECO 1)
+and keeps one candidate slot per slice for a new request's first candidate (ECO 2).
+"""
 
 import argparse
 import sys
@@ -16,6 +20,8 @@ MASK32 = (1 << 32) - 1
 
 REQUEST = "request"
 CANDIDATE = "candidate"
+
+REVISIONS = ("A", "B")
 
 # ERROR register bits
 REPEATED_FIELD = "REPEATED_FIELD"
@@ -119,18 +125,38 @@ def to_int32(value):
 
 # Scores
 
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"revision {revision!r} is not one of {REVISIONS}")
+
+
 def dot(a, b):
     return sum(x * y for x, y in zip(a, b))
 
 
-def score(request, candidate):
-    """INT32 score of a candidate; both arguments map field -> Beat (fields 0..7 and 8..15)."""
+def absent_fields(request, revision="A"):
+    """Request fields that a request group marks absent; revision A ignores the bit."""
+    check_revision(revision)
+    if revision == "A":
+        return frozenset()
+    return frozenset(number for number, beat in request.items() if number < REQUEST_FIELDS and beat.absent)
+
+
+def score(request, candidate, absent=frozenset()):
+    """INT32 score of a candidate; both arguments map field -> Beat (fields 0..7 and 8..15).
+
+    Every pair that includes a field in `absent` adds nothing. Only request fields can be absent.
+    """
     features = {**request, **candidate}
     if sorted(features) != list(range(FIELDS)):
         raise ValueError("a score needs fields 0 to 15 exactly once")
+    if any(number >= REQUEST_FIELDS for number in absent):
+        raise ValueError("only request fields can be absent")
     total = 0
     for i in range(FIELDS):
         for j in range(i + 1, FIELDS):
+            if i in absent or j in absent:
+                continue
             total += dot(features[i].vector_for(j), features[j].vector_for(i))
     return to_int32(total)
 
@@ -155,7 +181,9 @@ class Group:
 class FfmModel:
     """Accepted ingress beats in, results and register state out, as ffm_top behaves."""
 
-    def __init__(self):
+    def __init__(self, revision="A"):
+        check_revision(revision)
+        self.revision = revision
         self.reset()
 
     def reset(self):
@@ -214,7 +242,7 @@ class FfmModel:
             self.request_state = VALID
             self.request = group.features
         elif self.request_state == VALID:
-            group.score = score(self.request, group.features)
+            group.score = score(self.request, group.features, absent_fields(self.request, self.revision))
             self._take(group)
             self.results.append(pack_result(group.id, group.score))
             self.results_delivered = (self.results_delivered + 1) & MASK32
@@ -244,31 +272,56 @@ class FfmModel:
 # Slice
 
 class SliceModel:
-    """Well-formed groups in, as the dispatcher sends them to one slice; scores out in order."""
+    """Well-formed groups in, as the dispatcher sends them to one slice; scores out in order.
 
-    def __init__(self):
+    Requests alternate between request slots 14 and 15, and in revision B each slot keeps one
+    absent flag per request field, written by that field's beat and kept until a later request
+    in the same slot writes it again.
+    """
+
+    def __init__(self, revision="A"):
+        check_revision(revision)
+        self.revision = revision
         self.pending = []
-        self.request = None
+        self.kind = None
+        self.latest = 15  # the first request after reset takes slot 14
+        self.slot = None
+        self.requests = {14: None, 15: None}
+        self.flags = {14: [0] * REQUEST_FIELDS, 15: [0] * REQUEST_FIELDS}
         self.results = []
+
+    @property
+    def request(self):
+        return self.requests[self.latest]
 
     def accept(self, value):
         beat = unpack_beat(value) if isinstance(value, int) else value
+
+        # kind and request slot from the first beat, as the slice decodes them
+        if not self.pending:
+            self.kind = kind_of(beat.field)
+            if self.kind == REQUEST:
+                self.slot = 14 if self.latest == 15 else 15
+        if self.revision == "B" and self.kind == REQUEST and beat.kind == REQUEST:
+            self.flags[self.slot][beat.field] = beat.absent
+
         self.pending.append(beat)
         if len(self.pending) < GROUP_BEATS:
             return
         group, self.pending = self.pending, []
 
-        # kind from the first beat, as the slice decodes it
-        kind = kind_of(group[0].field)
         features = {beat.field: beat for beat in group}
-        if len(features) != GROUP_BEATS or any(beat.kind != kind for beat in group):
+        if len(features) != GROUP_BEATS or any(beat.kind != self.kind for beat in group):
             raise ValueError(f"malformed group at a slice: fields {[beat.field for beat in group]}")
-        if kind == REQUEST:
-            self.request = features
+        if self.kind == REQUEST:
+            self.requests[self.slot] = features
+            self.latest = self.slot
         elif self.request is None:
             raise ValueError("candidate before any request at a slice")
         else:
-            self.results.append(pack_result(group[0].id, score(self.request, features)))
+            flags = self.flags[self.latest]
+            absent = frozenset(number for number in range(REQUEST_FIELDS) if flags[number])
+            self.results.append(pack_result(group[0].id, score(self.request, features, absent)))
 
     def run(self, values):
         for value in values:
@@ -285,21 +338,35 @@ class HeldRequest:
 
 
 class Dispatcher:
-    """Slice choice and credits of the dispatcher, with results leaving when the caller says."""
+    """Slice choice and credits of the dispatcher, with results leaving when the caller says.
 
-    def __init__(self, slices=4, candidate_credits=14, request_credits=2, order_depth=64):
+    In revision B a candidate group that follows a request group (the request's first candidate)
+    may take a slice's last candidate credit, and any other candidate group needs a slice with
+    two or more.
+    """
+
+    def __init__(self, slices=4, candidate_credits=14, request_credits=2, order_depth=64, revision="A"):
+        check_revision(revision)
+        self.revision = revision
         self.slices = slices
         self.candidate_credits = [candidate_credits] * slices
         self.request_credits = [request_credits] * slices
         self.order_depth = order_depth
         self.pointer = 0
-        self.order = deque()  # (slice, candidate id, its HeldRequest)
+        self.after_request = False  # the last group sent was a request group
+        self.order = deque()  # (slice, candidate id, its HeldRequest, first candidate)
         self.held = [[] for _ in range(slices)]  # requests in each slice, oldest first
+
+    @property
+    def credits_needed(self):
+        """Candidate credits that a slice must have to take the next candidate group."""
+        return 1 if self.revision == "A" or self.after_request else 2
 
     def can_send(self, kind):
         if kind == REQUEST:
             return all(self.request_credits)
-        return any(self.candidate_credits) and len(self.order) < self.order_depth
+        need = self.credits_needed
+        return any(credits >= need for credits in self.candidate_credits) and len(self.order) < self.order_depth
 
     def send_request(self, id):
         assert self.can_send(REQUEST)
@@ -307,26 +374,34 @@ class Dispatcher:
             self.request_credits[number] -= 1
             self.held[number].append(HeldRequest(id))
             self._free_requests(number)
+        self.after_request = True
 
     def send_candidate(self, id):
         assert self.can_send(CANDIDATE)
+        need = self.credits_needed
 
-        # first slice with a credit from the pointer
+        # first slice with enough credits from the pointer
         for step in range(self.slices):
             number = (self.pointer + step) % self.slices
-            if self.candidate_credits[number]:
+            if self.candidate_credits[number] >= need:
                 break
         self.pointer = (number + 1) % self.slices
 
         self.candidate_credits[number] -= 1
         request = self.held[number][-1]
         request.candidates += 1
-        self.order.append((number, id, request))
+        self.order.append((number, id, request, self.after_request))
+        self.after_request = False
         return number
+
+    def held_candidates(self, number, first=None):
+        """Candidates counted in slice `number`; only first candidates or only others if asked."""
+        return sum(1 for slice_number, _, _, is_first in self.order
+                   if slice_number == number and (first is None or is_first == first))
 
     def result_leaves(self):
         """The oldest result leaves its slice; returns (slice, candidate id)."""
-        number, id, request = self.order.popleft()
+        number, id, request, _ = self.order.popleft()
         self.candidate_credits[number] += 1
         request.candidates -= 1
         self._free_requests(number)
@@ -383,15 +458,16 @@ def main(argv=None):
     parser.add_argument("beats", help="beats file, one 512-bit beat in hex per line")
     parser.add_argument("--slice", action="store_true", help="model one slice fed well-formed groups")
     parser.add_argument("--groups", action="store_true", help="list every group with its outcome")
+    parser.add_argument("--revision", choices=REVISIONS, default="A", help="design revision (default A)")
     args = parser.parse_args(argv)
 
     beats = read_hex(args.beats)
     if args.slice:
-        for value in SliceModel().run(beats).results:
+        for value in SliceModel(args.revision).run(beats).results:
             print(format_result(value))
         return 0
 
-    model = FfmModel().run(beats)
+    model = FfmModel(args.revision).run(beats)
     if args.groups:
         for group in model.groups:
             outcome = "accepted" if group.accepted else f"dropped {group.reason}"

@@ -17,11 +17,18 @@ CANDIDATE_SET = list(range(8, 16))
 
 
 class Stream:
-    """Beats of one case, with the outcome that each group is meant to have."""
+    """Beats of one case, with the outcome that each group is meant to have.
 
-    def __init__(self, seed, tag_noise=False):
+    `tag_noise` sets the absent and reserved tag bits at random on every beat. `ad_noise` does so
+    only on ad-field beats and sets the reserved bits of request-field beats at random, so that
+    a request's absent bits are exactly the fields given to `group`.
+    """
+
+    def __init__(self, seed, tag_noise=False, ad_noise=False, revision="A"):
         self.rng = random.Random(seed)
         self.tag_noise = tag_noise
+        self.ad_noise = ad_noise
+        self.revision = revision
         self.beats = []
         self.expected = []  # (kind, id, reason or None) per group, in completion or drop order
         self.used_ids = set()
@@ -45,30 +52,34 @@ class Stream:
     def random_vector(self, own, partner):
         return tuple(self.element() for _ in range(ffm.ELEMENTS))
 
-    def beat(self, field_number, id, fill=None):
+    def beat(self, field_number, id, fill=None, absent=0):
         fill = fill or self.random_vector
         partners = {partner: fill(field_number, partner) for partner in range(ffm.FIELDS) if partner != field_number}
-        absent = reserved = 0
+        reserved = 0
         if self.tag_noise:
             absent = self.rng.getrandbits(1)
             reserved = self.rng.getrandbits(3)
+        elif self.ad_noise:
+            if field_number >= ffm.REQUEST_FIELDS:
+                absent = self.rng.getrandbits(1)
+            reserved = self.rng.getrandbits(3)
         self.beats.append(ffm.feature(field_number, id, partners, absent, reserved))
 
-    def fields(self, id, field_numbers, fill=None):
+    def fields(self, id, field_numbers, fill=None, absent=()):
         for field_number in field_numbers:
-            self.beat(field_number, id, fill)
+            self.beat(field_number, id, fill, int(field_number in absent))
 
-    def group(self, kind, id=None, fill=None, shuffle=True, reason=None):
+    def group(self, kind, id=None, fill=None, shuffle=True, reason=None, absent=()):
         id = self.new_id() if id is None else id
         field_numbers = list(REQUEST_SET if kind == REQUEST else CANDIDATE_SET)
         if shuffle:
             self.rng.shuffle(field_numbers)
-        self.fields(id, field_numbers, fill)
+        self.fields(id, field_numbers, fill, absent)
         self.expected.append((kind, id, reason))
         return id
 
-    def request(self, candidates, fill=None, candidate_fill=None, shuffle=True):
-        self.group(REQUEST, fill=fill, shuffle=shuffle)
+    def request(self, candidates, fill=None, candidate_fill=None, shuffle=True, absent=()):
+        self.group(REQUEST, fill=fill, shuffle=shuffle, absent=absent)
         for _ in range(candidates):
             self.group(CANDIDATE, fill=candidate_fill, shuffle=shuffle)
 
@@ -227,6 +238,43 @@ def case_slice_groups():
     return stream
 
 
+# Revision B cases
+
+def absent_set(mask):
+    return {number for number in REQUEST_SET if mask >> number & 1}
+
+
+def case_eco1_absent():
+    stream = Stream(seed=707, ad_noise=True, revision="B")
+
+    # each request field absent alone, then none, all, and mixed patterns
+    masks = [1 << number for number in REQUEST_SET] + [0x00, 0xFF, 0x81, 0x7E, 0x55, 0xAA]
+    for mask in masks:
+        stream.request(3, absent=absent_set(mask))
+
+    # every element at -128: all ad pairs and no request field give 28 x 4 x 16384
+    stream.group(REQUEST, fill=constant(-128), shuffle=False, absent=absent_set(0xFF))
+    stream.group(CANDIDATE, fill=constant(-128), shuffle=False)
+    stream.group(REQUEST, fill=constant(-128), shuffle=False, absent=absent_set(0x01))
+    stream.group(CANDIDATE, fill=constant(-128), shuffle=False)
+    return stream
+
+
+def case_eco1_slot_reuse():
+    stream = Stream(seed=808, ad_noise=True, revision="B")
+    plan = [(0x01, 20), (0x80, 0), (0xFF, 1), (0x00, 0), (0x3C, 30), (0xC3, 2), (0x18, 0), (0xE7, 14),
+            (0x00, 1), (0x42, 3), (0xFF, 0), (0x24, 25)]
+    for mask, candidates in plan:
+        stream.request(candidates, absent=absent_set(mask))
+    return stream
+
+
+def case_eco1_malformed():
+    stream = case_malformed()
+    stream.revision = "B"
+    return stream
+
+
 CASE_BUILDERS = {
     "basic": case_basic,
     "extremes": case_extremes,
@@ -234,7 +282,13 @@ CASE_BUILDERS = {
     "requests_0_0_64": case_requests_0_0_64,
     "same_slice": case_same_slice,
     "slice_groups": case_slice_groups,
+    "eco1_absent": case_eco1_absent,
+    "eco1_slot_reuse": case_eco1_slot_reuse,
+    "eco1_malformed": case_eco1_malformed,
 }
+
+# well-formed cases that also run on the slice bench
+SLICE_CASES = ("slice_groups", "eco1_absent", "eco1_slot_reuse")
 
 
 # Output
@@ -257,15 +311,22 @@ def write_words(path, words, digits):
 
 def write_case(directory, name, stream):
     beats = [ffm.pack_beat(beat) for beat in stream.beats]
-    model = ffm.FfmModel().run(beats)
+    model = ffm.FfmModel(stream.revision).run(beats)
     check_outcomes(name, stream, model)
     results = model.results
 
-    # slice_groups holds only well-formed groups, so a slice and the top agree on it
-    if name == "slice_groups":
-        slice_results = ffm.SliceModel().run(beats).results
+    # these hold only well-formed groups, so a slice and the top agree on them
+    if name in SLICE_CASES:
+        slice_results = ffm.SliceModel(stream.revision).run(beats).results
         if slice_results != results:
-            raise AssertionError("slice_groups: the slice and the top disagree")
+            raise AssertionError(f"{name}: the slice and the top disagree")
+
+    # revisions in which the results hold
+    other = "B" if stream.revision == "A" else "A"
+    if ffm.FfmModel(other).run(beats).results == results:
+        model.revisions = "A, B"
+    else:
+        model.revisions = stream.revision
 
     write_words(directory / f"{name}.beats.hex", beats, 128)
     write_words(directory / f"{name}.results.hex", results, 16)
@@ -305,6 +366,12 @@ file                   contents
 Cases
 -----
 
+The revision column names the design revisions whose results the files hold (*Ruapehu-FFM
+interface*, section Revision B). Revision B honours tag bit 4 of request-field beats, so a case
+that sets it on an accepted request holds for one revision only. Every other case holds for both,
+because the dispatcher's reserve in revision B changes no score and no order. Cases whose names
+start with ``eco1_`` are written for revision B.
+
 """
 
 README_CASES = """
@@ -321,8 +388,8 @@ extremes
 
 malformed
   Every way that the framer drops a group, with good groups in between whose scores must be
-  right. The absent bit and the reserved tag bits are set at random on every beat, and the base
-  design ignores them. In stream order it holds:
+  right. The absent bit and the reserved tag bits are set at random on every beat, and revision A
+  ignores them (``eco1_malformed`` holds the revision B results). In stream order it holds:
 
   - a candidate before any request (ORPHAN_CANDIDATE)
   - a candidate with a repeated field, whose repeated beat then opens a group that completes and
@@ -363,14 +430,34 @@ slice_groups
   request with 20 candidates. ``slice_groups.results.hex`` is in the slice's own order, which is
   also the order at the top, so the case runs on either bench. The slice bench must still send
   candidates only as its credits allow.
+
+eco1_absent
+  Requests with each request field absent alone, with none and with all eight absent, and with
+  the patterns 81, 7e, 55 and aa (bit n for field n), three candidates each. Bit 4 is set at
+  random on ad-field beats, where revision B ignores it, and the reserved bits at random on
+  every beat. Two last requests use constant vectors of -128: with every request field absent the
+  score is that of the 28 ad pairs alone (1,835,008), and with field 0 absent that of 105 pairs
+  (6,881,280). The groups are well-formed, so the case runs on either bench.
+
+eco1_slot_reuse
+  Twelve requests back to back with 20, 0, 1, 0, 30, 2, 0, 14, 1, 3, 0 and 25 candidates, each
+  with other absent fields (01, 80, ff, 00, 3c, c3, 18, e7, 00, 42, ff, 24), so that every request
+  slot is written again while the other slot's candidates may still be scored, and a stale flag
+  from the slot's previous request would change a score. Ad-field beats carry bit 4 at random.
+  The groups are well-formed, so the case runs on either bench.
+
+eco1_malformed
+  The beats of ``malformed``, unchanged, with the results of revision B, which honours the absent
+  bits that the case sets at random on the beats of its accepted requests. Framing, ERROR and the
+  counters are as in ``malformed``.
 """
 
 
 def write_readme(directory, models):
-    rows = [("case", "beats", "results", "dropped", "ERROR")]
+    rows = [("case", "beats", "results", "dropped", "ERROR", "revision")]
     for name, model in models.items():
         error, dropped, results, beats = model.summary()
-        rows.append((name, str(beats), str(results), str(dropped), f"{error:02x}"))
+        rows.append((name, str(beats), str(results), str(dropped), f"{error:02x}", model.revisions))
     widths = [max(len(row[column]) for row in rows) + 2 for column in range(len(rows[0]))]
     rule = "  ".join("=" * width for width in widths)
     table = [rule, "  ".join(cell.ljust(width) for cell, width in zip(rows[0], widths)).rstrip(), rule]
