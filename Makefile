@@ -17,3 +17,4 @@ ifneq ($(wildcard flow/checks.mk),)
 include flow/checks.mk
 endif
 include flow/signoff.mk
+include flow/handoff.mk

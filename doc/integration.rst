@@ -3,11 +3,21 @@ Ruapehu-FFM integration notes
 =============================
 
 Ruapehu-FFM is delivered as one hard block, ``ffm_top``, which already contains
-its four hardened slices. The accelerator places eight of them, one beside each
-embedding-gather engine. These notes say what the chip must connect and
-guarantee. The ports, registers and stream rules are specified in
-*Ruapehu-FFM interface*, and the floorplan and budgets are derived in
-*Ruapehu-FFM design plan*.
+its four hardened slices (``ffm_slice``). The accelerator places eight of them,
+one beside each embedding-gather engine. These notes say what the chip must
+connect and guarantee, and where the hand-off files are. The ports, registers and
+stream rules are specified in *Ruapehu-FFM interface*, and the floorplan and
+budgets are derived in *Ruapehu-FFM design plan*.
+
+The block is not signed off yet. The slice passes its full sign-off (run
+slice_signoff_3). The top's full run (top_signoff_2) reads SIGNOFF OPEN, and its
+misses are listed in ``signoff/pending``. The one that concerns the chip most is
+the static IR drop of the top's grid. The top's power grid and clock tree are being
+reworked now, so every top figure that will change with them is kept in one table,
+in section Figures of the current routed top.
+
+Every figure below names the run or the file that it comes from. Runs are listed
+in ``runs/runs.csv``.
 
 
 Instance
@@ -42,7 +52,80 @@ Instance
    );
 
 The block has no parameters to set. ``ffm_top`` instantiates its slices with the
-lane count chosen at the first synthesis, which CONFIG.LANES reports.
+lane count chosen at the first synthesis (four), which CONFIG.LANES reports.
+
+
+Outline and pins
+================
+
+``ffm_top`` is 423.92 by 263.96 um and routes on M1 to M7. Its abstract blocks M1
+to M7 over the whole outline, except over the M7 supply straps, which are its
+supply pins. The chip may route over the block on M8 and above.
+
+Inside, two rows of slices face an east-west spine, with a plain channel of
+9.96 um between the two slices of each row. The landing-buffer macros sit at the
+two ends of the spine, and the top's logic between them. The positions below are
+the lower-left corners in the block's coordinates (``build/ffm_top/final.odb``).
+
+==========================================  ====================  ============  ============================
+instance                                    cell                  orientation   lower left (um)
+==========================================  ====================  ============  ============================
+``u_slice0``                                ``ffm_slice``         R0            5.04, 161.98
+``u_slice1``                                ``ffm_slice``         MY            216.96, 161.98
+``u_slice2``                                ``ffm_slice``         MX            5.04, 1.00
+``u_slice3``                                ``ffm_slice``         R180          216.96, 1.00
+``u_landing.u_west.u_bank0/1.u_macro``      ``fakeram7_64x256``   MY, R0        15.01 and 68.26, 108.58
+``u_landing.u_east.u_bank0/1.u_macro``      ``fakeram7_64x256``   MY, R0        322.43 and 375.68, 108.58
+==========================================  ====================  ============  ============================
+
+The block's 689 signal pins lie on all four edges (same database). Spans are
+measured along the edge from the block's lower-left corner.
+
+=====  =========================================================  =====  ========  ===================
+edge   ports                                                      pins   layers    span (um)
+=====  =========================================================  =====  ========  ===================
+west   ``in_valid``, ``in_ready``, ``in_data[511:0]``             514    M4, M6    y = 116.50 to 156.56
+east   ``out_valid``, ``out_ready``, ``out_data[63:0]``           66     M4, M6    y = 103.02 to 158.35
+north  ``hclk``, ``hresetn`` and the AHB-Lite ports               88     M5, M7    x = 208.04 to 215.95
+south  ``clk``, ``rst_n``, ``scan_en``, ``scan_in[8:0]``,         21     M5, M7    x = 208.04 to 215.95
+       ``scan_out[8:0]``
+=====  =========================================================  =====  ========  ===================
+
+The ingress pins face the gather engine on the west and the result pins face the
+consumer on the east. The north and south pins enter through the channels
+between the slices.
+
+The slice
+---------
+
+``ffm_slice`` is 201.96 by 100.98 um and routes on M1 to M6. Its 592 signal pins
+all lie on its south edge on M5, between x = 139.36 and 196.09 um, which is the
+east third of the edge (``build/ffm_slice/final.odb``). Its supply pins are its
+seven VDD and seven VSS straps on M6. The chip never connects to a slice
+directly, but the slice's own views are delivered as well, for flat timing across
+the levels.
+
+A third of the slice's M6 is left free of slice wires and straps, so that the
+top's buses can cross the slices. It is laid out as six bands, each 5.632 um
+high and as wide as the slice, between the strap pairs (every 16.192 um). In the
+slice's own coordinates (R0) the bands are:
+
+=====  ===================
+band   y (um)
+=====  ===================
+1      7.024 to 12.656
+2      23.216 to 28.848
+3      39.408 to 45.040
+4      55.600 to 61.232
+5      71.792 to 77.424
+6      87.984 to 93.616
+=====  ===================
+
+Together they take 33.792 um, or 33.5 % of the height
+(``build/ffm_slice/results/ffm_slice.lef``, checked by ``make slice-check``). For
+the slices placed MX and R180 they are mirrored, so that a band at y in the slice
+lies at the slice's lower edge plus 100.98 - y in the top. The chip sees none of
+them, because the top's abstract blocks all of M6.
 
 
 Clocks and resets
@@ -59,119 +142,279 @@ port         connect
              AHB-Lite requires. Used directly by the ``hclk`` logic.
 ===========  ==============================================================
 
-Every register in the block uses a synchronous reset, so each clock must run
-while its reset is low. ``rst_n`` must be low for at least 16 ``clk`` cycles and
-``hresetn`` for at least 4 ``hclk`` cycles. Either may be applied alone, in any
-order, and the block's two clock crossings recover by themselves. No clock of the
-block is divided or generated, and no port is on a derived clock.
+No clock of the block is divided or generated, and no port is on a derived clock.
+Every register uses a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one, so each clock must run while its reset is low.
 
-Inside the block the top's clock tree sets each slice's clock pin early by that
-slice's own insertion delay, so the slices' registers are level with the top's.
-The chip sees one ``clk`` pin and one ``hclk`` pin, and their insertion delays are
-given in the block's Liberty views, which the chip's tree must balance against
-the gather engine and the score consumer in the same way.
+Reset sequence
+--------------
+
+At power-up the chip should:
+
+1. Start ``clk`` and ``hclk`` and hold ``rst_n`` and ``hresetn`` low.
+2. Keep ``rst_n`` low for at least 16 ``clk`` cycles (17 ns) and ``hresetn`` for
+   at least 4 ``hclk`` cycles (8 ns), with both clocks running.
+3. Release ``hresetn`` on an ``hclk`` edge, within the 1.0 ns input budget, and
+   release ``rst_n`` at any time after its minimum length. The two may be
+   released in either order.
+4. Start the ingress stream with a request group once ``in_ready`` is high.
+
+While ``rst_n`` is low the block takes no transfer. ``in_ready`` and
+``out_valid`` are 0 from no later than the fifth ``clk`` edge after ``rst_n``
+falls until at least the fourth edge after it rises, and ``out_ready`` is ignored.
+The first beat offered in the first cycle with ``in_ready`` high is accepted.
+While ``hresetn`` is low the slave takes no transfer, ``hreadyout`` stays 1 and
+``hresp`` 0, and an access in the first ``hclk`` cycle after the release is taken.
+
+Either reset may also be applied alone, and the other side keeps working. A core
+reset loses everything in flight, including results not yet delivered, and the
+stream must resume with a request group. After a core reset the core's copy of
+CONTROL restarts at 0x1 (ENABLE at 1) and takes the value held in the ``hclk``
+domain within 32 ns, so a gather engine that must stay stopped should be held off
+by the chip for that time. After a fabric reset CONTROL reads 0x1 again, and a
+host that had written ENABLE at 0 must write it again. What each reset does to a
+handshake in flight between the clocks is given in *Ruapehu-FFM interface*,
+section Resets.
 
 
 Port timing
 ===========
 
-The budgets are the time that the chip's side of a path may take of the period,
-with a minimum of 0 ns. The block's own ports are characterized with a
-``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+A budget is the time that the chip's side of a path may take of the period, with
+a minimum of 0 ns. An input must arrive at most that long after the clock edge,
+and an output must be at the pin that long before the next edge. The block's constraints
+assume a ``BUFx4_ASAP7_75t_R`` driver on every input and 5 fF on every output.
 
-==============  ==============================  ======  ======  ==================
-interface       ports                           edge    clock   budget each way
-==============  ==============================  ======  ======  ==================
-ingress         ``in_valid``, ``in_ready``,     west    clk     0.38 ns
-                ``in_data[511:0]``
-results         ``out_valid``, ``out_ready``,   east    clk     0.47 ns
-                ``out_data[63:0]``
-AHB-Lite        ``hresetn``, ``h*``             north   hclk    1.0 ns
-clocks, reset   ``clk``, ``rst_n``              south   none    ``rst_n`` async
-scan            ``scan_en``, ``scan_in[8:0]``,  south   both    4.0 ns in shift
-                ``scan_out[8:0]``
-==============  ==============================  ======  ======  ==================
+=============  ========================================  ======  ======  ==========  ==========
+interface      ports                                     edge    clock   func        shift
+=============  ========================================  ======  ======  ==========  ==========
+ingress        ``in_valid``, ``in_ready``,               west    clk     0.38 ns     0.38 ns
+               ``in_data[511:0]``
+results        ``out_valid``, ``out_ready``,             east    clk     0.47 ns     0.47 ns
+               ``out_data[63:0]``
+AHB-Lite       ``hresetn`` and the AHB-Lite ports        north   hclk    1.0 ns      1.0 ns
+scan inputs    ``scan_in[7:0]``, ``scan_in[8]``          south   clk,    0.38 ns     4.0 ns
+                                                                 hclk
+scan outputs   ``scan_out[7:0]``, ``scan_out[8]``        south   clk,    0.30 ns     4.0 ns
+                                                                 hclk
+core reset     ``rst_n``                                 south   none    async       async
+scan enable    ``scan_en``                               south   none    held at 0   held at 1
+=============  ========================================  ======  ======  ==========  ==========
 
-The ingress budget assumes that the gather engine is adjacent to the west edge,
-and the result budget allows for a consumer across the die. ``hclk`` enters at
-the north edge with the bus.
+Chains 0 to 7 of the scan ports are timed on ``clk`` and chain 8 on ``hclk``. The
+scan ports are timed at speed in the functional mode as well, because the scan
+inputs of the flops keep their checks there.
 
-The sign-off modes are ``func``, with ``scan_en`` at 0, and ``shift``, with
-``scan_en`` at 1 and both clocks at 100 MHz. Chains 0 to 7 run on ``clk`` and
-chain 8 on ``hclk``. Their outputs are registered, and they invert at each flop,
-because ASAP7's scan flop has only an inverted output.
+The budgets count from the clock edge as it arrives at the block's registers, not
+at its clock pin. In the delivered SDC each port delay therefore names a
+reference pin, the clock pin of the register nearest the mean clock arrival of
+its clock. An ingress beat, for example, must reach the west pins at most
+0.38 ns after the edge reaches the block's registers. That edge reaches them one
+insertion delay after it enters ``clk`` (section Figures of the current routed
+top), so the chip's tree should reach the block's ``clk`` pin that much earlier
+than the gather engine's registers. The Liberty views give the clock arrival at the
+earliest and the latest register as clock-tree-path arcs on ``clk`` and ``hclk``.
 
+Inside the block, the top's side of every slice input has 0.55 ns and that of
+every slice output 0.50 ns, in both modes. These budgets matter only for flat
+timing across the levels.
 
-Hand-off views
-==============
+Clock insertion delay of the slice
+----------------------------------
 
-For both revisions of the block (the base and the one with both ECOs), the
-repository's Makefile builds these from a clean checkout:
+The top's clock tree sets each slice's ``clk`` pin early by the slice's own
+insertion delay, so the slices' registers sit level with the top's own. The
+slice's figures are the mean clock arrival at its registers from its ``clk`` pin,
+written by the slice's view scripts with one corner loaded per session
+(``build/ffm_slice/results/clock_insertion.txt``, run slice_route_2, the database
+that slice_signoff_3 signed off):
 
-=============  ================================================================
-view           contents
-=============  ================================================================
-GDS            The routed layout of ``ffm_top`` with its slices.
-LEF            The abstract: outline, pins and the obstructions on M1 to M7.
-Liberty        A timing model per corner (SS, TT and FF), each written with
-               only its own corner loaded, so that no view takes another's values.
-netlist        The final Verilog netlist.
-SPEF           Extracted parasitics per corner.
-SDC            The constraints per mode, ``func`` and ``shift``.
-=============  ================================================================
+======  =========
+corner  ``clk``
+======  =========
+SS      0.250 ns
+TT      0.192 ns
+FF      0.159 ns
+======  =========
 
-Timing figures that rest on the SRAMs' typical-only models are estimates.
+The top's own insertion delays are in section Figures of the current routed top.
 
 
 Power
 =====
 
-The block's supply pins are its M7 straps, ``VDD`` and ``VSS``. The chip's M8
-straps must cross them at least every 40 um for each rail, because the block's
-IR-drop budget is computed with feed points at those crossings. Within the block
-the drop is held to 3 % per rail (2.0 % in the top's grid and 1.0 % in the
-slices' grid), measured from those feed points, and the chip's drop above M8 is
-the chip's own. The block routes on M1 to M7, so the chip may route over it on M8
-and above.
+The block's supply pins are its M7 straps, ``VDD`` and ``VSS``, which run the full
+height of the block. The chip feeds them from its M8 straps, and the block's
+IR-drop figures assume feed points where those cross the M7 straps:
 
-The planning figures are 1.2 mW for each of the 64 slice banks and 3.5 mW for
-each of the four landing-buffer macros, 90.8 mW in all for the macros. The logic's
-power comes from the sustained workload's activity.
+* An M8 strap of each rail every 40 um.
+* ``VDD`` straps at y = 20, 60, 100, ... 260 um and ``VSS`` straps at y = 40, 80,
+  ... 240 um, in the block's coordinates.
+
+Static IR drop is shared between the levels, because their drops add. From the
+feed points down to the cells, the top's grid may drop 2.0 % of the 0.63 V supply
+(12.6 mV) and each slice's grid 1.0 % (6.3 mV), 3 % in all per rail. The drop
+above M8 belongs to the chip. A chip grid with sparser M8 straps, or with other
+offsets, leaves these figures without a basis.
+
+The slice's grid drops 0.46 % (slice_signoff_3). The top's grid misses its share
+on the current routed top, because the slices draw their current only through the
+top's M7 straps. Its figure is in section Figures of the current routed top and
+will change with the grid that is being reworked.
+
+The planning figures are 1.2 mW for each of the 64 slice banks and 3.5 mW for each
+of the four landing-buffer macros, 90.8 mW in all for the macros. The logic's power
+comes from the activity of the sustained workload. The slice draws 80.2 mW
+(slice_signoff_3). The block's estimate is in section Figures of the current
+routed top.
+
+
+Scan
+====
+
+Every flop is an ``SDFH`` scan flop, and every clock gate opens when ``scan_en``
+is 1. In the mode ``shift`` both clocks run at 100 MHz with ``scan_en`` held at 1.
+ASAP7's scan flop has only an inverted output, so a chain inverts at each flop,
+and whether a chain's output is inverted depends on its stitching. The scan shift
+simulation (``make check-scan-top``) reports it for each chain.
+
+Chains 0 to 7 run on ``clk``. Chain k enters at ``scan_in[k]``, passes through
+chain k of slices 0, 1, 2 and 3 in turn, then through the top's own flops of that
+chain, and leaves at ``scan_out[k]``. Chain 8 holds the 160 ``hclk`` flops of the
+top. No chain mixes clocks or ends on a synchronizer's first stage.
+
+=======  =======  =====================================  ================
+chain    clock    flops                                  in all
+=======  =======  =====================================  ================
+0 to 7   clk      4 x 430 or 4 x 431 in the slices,      2,013 to 2,019
+                  293 to 295 in the top
+8        hclk     160 in the top                         160
+=======  =======  =====================================  ================
+
+The lengths come from the scan shift simulation on the final databases
+(``build/ffm_slice/final.odb`` and ``build/ffm_top/final.odb``).
+
+
+Revisions
+=========
+
+Both revisions are delivered with the same outline, pins, budgets, power grid and
+clock tree. Revision A is the base design. Revision B carries two functional
+changes made as ECOs on the frozen databases: in the slice, tag bit 4 of a
+request-field beat marks that field absent, so its pairs add nothing to the
+scores (ECO 1), and at the top, each slice keeps one candidate slot for a new
+request's first candidate (ECO 2). Scores and their order are unchanged unless
+the absent flag is used. Revision B is specified in *Ruapehu-FFM interface*,
+section Revision B.
+
+
+Estimates
+=========
+
+The SRAMs (``fakeram7_256x32`` in the slices and ``fakeram7_64x256`` in the landing
+buffer) have typical views only, and no layout. So the following are estimates:
+
+* Every timing figure on a path through an SRAM, in the sign-off runs and in the
+  Liberty views at every corner. Those paths take the typical view with a 10 %
+  derate either way.
+* The SRAMs' power (the planning figures above), and with it the IR-drop figures
+  and the block's power.
+* The SRAMs in the GDS. Both are empty cells there, and their LEF is the kit's.
+
+
+Figures of the current routed top
+=================================
+
+The top's power grid and clock tree are being reworked, and these figures will
+change with them. They all come from the current routed top,
+``build/ffm_top/final.odb`` (sha256 ``5badf7965233``), which is the top of run
+top_eco_1 as judged by top_signoff_2. The insertion delays are the mean clock
+arrival at the top's own registers from each clock pin. They were measured on that
+database by the hand-off's timing-view script, ``scripts/handoff_timing_model.tcl``,
+with one corner loaded per session, and ``make handoff`` writes them to
+``build/handoff/A/ffm_top/ffm_top_clock_insertion.txt``.
+
+============================================  ===================================  ===============
+figure                                        value                                source
+============================================  ===================================  ===============
+insertion delay of ``clk``, SS / TT / FF      0.464 / 0.364 / 0.307 ns             hand-off views
+insertion delay of ``hclk``, SS / TT / FF     0.165 / 0.126 / 0.104 ns             hand-off views
+port-register skew of ``clk`` at SS           48.8 ps (limit 47.15 ps)             top_signoff_2
+M7 supply straps                              0.544 um wide, each rail every       final database
+                                              10.8 um, VDD and VSS alternating
+static IR drop of the top's grid              VDD 7.9 %, VSS 11.0 % (limit 2.0 %)  top_signoff_2
+power of the block (estimate)                 368.3 mW                             top_signoff_2
+============================================  ===================================  ===============
+
+
+Hand-off files
+==============
+
+``make handoff`` writes the base design, revision A, from a clean checkout, and
+``make handoff REVISION=B`` writes revision B from the ECO databases
+(``build/eco/ffm_slice_eco1`` and ``build/eco/ffm_top_eco2``, set by
+``ECO_SLICE_ODB``, ``ECO_SLICE_GDS``, ``ECO_TOP_ODB`` and ``ECO_TOP_GDS``). Each
+writes ``build/handoff/<revision>/<level>/`` for both levels, with ``<level>``
+being ``ffm_top`` or ``ffm_slice``:
+
+================================  ================================================================
+file                              contents
+================================  ================================================================
+``<level>.gds``                   The routed layout. The top's holds the slices.
+``<level>.lef``                   The abstract. The top's supply pins are its whole M7 straps, and
+                                  M7 is blocked beside them. The slice's M6 is open over its bands.
+``<level>_slow.lib``,             Timing views at SS, TT and FF, each written in a session with only
+``<level>_typ.lib``,              its own corner loaded. The top's view reads the slice's views of
+``<level>_fast.lib``              the same revision. ``VDD`` and ``VSS`` appear as pins without arcs.
+``<level>.v``, ``<level>.pg.v``   The final netlist, without and with supply pins. Fill, decap and
+                                  tap cells are left out of both.
+``<level>_SS.spef``,              Parasitics, extracted by OpenRCX with the platform's rules as the
+``<level>_TT.spef``,              sign-off extracts them. The rules hold one corner, so the three
+``<level>_FF.spef``               files are the same extraction.
+``<level>_func.sdc``,             The constraints of each mode, written out by OpenSTA from
+``<level>_shift.sdc``             ``constraints/<level>/``. Every value is a number in ps or fF,
+                                  and every port budget names its reference pin.
+``<level>_clock_insertion.txt``   The mean clock arrival at the registers at each corner.
+================================  ================================================================
+
+``build/handoff/<revision>/MANIFEST.txt`` lists every file with its sha256, the
+commit it was built from, and the checksums of the databases it was written from.
+It is written only after these checks pass:
+
+* The abstract reads into OpenROAD, has the die's size and every signal port, and
+  leaves the supply pins unblocked (and a third of the slice's M6 open).
+* Each GDS has one top cell with the abstract's outline, layout in every cell but
+  the SRAMs, and, for the top, the slice exactly as in the slice's GDS.
+* In OpenSTA alone, each netlist links, each Liberty view reads with the
+  netlist's ports and a clock-to-output that falls from slow to fast, each SPEF
+  annotates every net that has a load, and each SDC reads into the netlist
+  without an unmatched object and gives the same constraints when written again.
+  The SDC must hold standard commands and object queries only, with no
+  ``source``, no variable and no procedure of another tool.
+
+``make handoff`` has not run in the build tree yet. Its scripts and checks were
+run on the current revision A databases (``build/ffm_slice/final.odb`` and
+``build/ffm_top/final.odb``) in a separate folder, where every check passed.
+Revision B waits for its ECO databases.
 
 
 What the chip must guarantee
 ============================
 
+* Feed points. M8 straps of each rail every 40 um at the offsets in section
+  Power.
 * Resets. ``rst_n`` low for at least 16 ``clk`` cycles and ``hresetn`` low for at
   least 4 ``hclk`` cycles, with the clocks running. ``hresetn`` released on an
   ``hclk`` edge within the 1.0 ns budget.
-* AHB-Lite. Only aligned 32-bit accesses (``hsize`` = 2). ``hready`` from the
-  bus, as for any AHB-Lite slave. The slave never inserts wait states and never
-  answers with an error, and the block has no ``hburst``, ``hprot`` or
-  ``hmastlock`` ports. The block decodes ``haddr[11:0]`` within its 4 KB window,
-  and ``hsel`` comes from the chip's decoder.
+* AHB-Lite. Only aligned 32-bit accesses (``hsize`` = 2) are defined. ``hready``
+  comes from the bus, as for any AHB-Lite slave. The slave never inserts wait
+  states and never answers with an error, and the block has no ``hburst``,
+  ``hprot`` or ``hmastlock`` ports. The block decodes ``haddr[11:0]`` within its
+  4 KB window, and ``hsel`` comes from the chip's decoder.
 * Ingress stream. Well-formed groups of eight beats, consecutive groups with
   different ids, each candidate after its request, and a request group first
   after every core reset. A malformed stream is dropped group by group and
   flagged in ERROR, never scored wrongly.
-* ENABLE across a core reset. After a core reset the block's copy of
-  CONTROL.ENABLE restarts at 1 for up to 32 ns. A gather engine that must stay
-  stopped should also be held off by the chip for that time.
 * Results. The consumer may hold ``out_ready`` low for any time. The block then
   stops taking beats, and nothing is lost.
-
-
-Figures still to come
-=====================
-
-These come from the layout and power runs and are recorded in the run records as
-each run completes. Until then the plan's figures are targets, not results:
-
-* The lane count chosen at the first synthesis, and with it the cell counts and
-  the exact outlines of the slice and the top (planned about 190 by 95 um and
-  400 by 252 um).
-* The pin positions, which are in the LEF once the top's placement run has fixed
-  them.
-* The insertion delays of ``clk`` and ``hclk`` at each corner.
-* The slack at the ports and inside, at SS and FF, and the share of SLVT cells.
-* The power of the sustained workload and the static IR drop at each level.
+* Scan. ``scan_en`` held at 0 in functional operation.
