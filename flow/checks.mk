@@ -1,4 +1,4 @@
-# Own checks: scan shift, flat timing, SLVT share, slice utilization, slice channels
+# Own checks: scan shift, flat timing, top clock spread, SLVT share, slice utilization, slice channels
 
 CHECKS := build/checks
 CHECK_SLICE_ODB ?= $(SLICE_RESULTS)/3_place.odb
@@ -6,12 +6,16 @@ CHECK_TOP_ODB ?= $(TOP_RESULTS)/3_place.odb
 CHECK_UTILIZATION_ODB ?= $(CHECK_SLICE_ODB)
 FLAT_TIMING_INPUTS ?= $(CHECK_TOP_ODB) $(CHECK_SLICE_ODB)
 FLAT_TIMING_PARASITICS ?=
+CLOCK_TREE_NETLIST ?= build/signoff/ffm_top/layout/final.v
+CLOCK_TREE_SPEF ?= build/signoff/ffm_top/parasitics/SS.spef
+CLOCK_TREE_SLICE_LIB ?= $(SLICE_RESULTS)/ffm_slice_slow.lib
 
 .PHONY: checks check-scan-slice check-scan-top check-flat-timing check-slvt-slice check-slvt-top \
-	check-utilization check-channels check-faults check-xprop check-model check-lane check-bank-pin-markers
+	check-utilization check-channels check-faults check-xprop check-model check-lane check-bank-pin-markers \
+	check-clock-tree
 
 checks: check-xprop check-lane check-model check-scan-slice check-scan-top check-flat-timing \
-	check-slvt-slice check-slvt-top check-utilization check-channels
+	check-clock-tree check-slvt-slice check-slvt-top check-utilization check-channels
 
 check-xprop:
 	scripts/check_xprop.sh
@@ -35,6 +39,14 @@ check-scan-top: $(CHECK_TOP_ODB) $(CHECK_SLICE_ODB)
 
 check-flat-timing: $(FLAT_TIMING_INPUTS)
 	scripts/flat_timing.sh -o $(CHECKS)/flat_timing $(FLAT_TIMING_PARASITICS) $(FLAT_TIMING_INPUTS)
+
+# No prerequisites: a missing input is the script's own failure, and the slice's Liberty
+# views must not start a rebuild of the slice.
+check-clock-tree:
+	mkdir -p $(CHECKS)/clock_tree
+	CLOCK_TREE_NETLIST=$(CLOCK_TREE_NETLIST) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_SLICE_LIB=$(CLOCK_TREE_SLICE_LIB) \
+	  sta -no_init -no_splash -threads 2 -exit scripts/check_clock_tree.tcl >$(CHECKS)/clock_tree/run.log 2>&1; \
+	  status=$$?; cat $(CHECKS)/clock_tree/run.log; exit $$status
 
 check-slvt-slice: $(CHECK_SLICE_ODB)
 	python3 scripts/check_slvt.py --level ffm_slice $(CHECK_SLICE_ODB)

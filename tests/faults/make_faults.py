@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Write one bad input for each of the project's own checks, from the current placed databases.
+"""Write one bad input for each of the project's own checks, from the current placed databases and top SPEF.
 
-Usage: python3 tests/faults/make_faults.py [--slice ODB] [--top ODB] [--out build/checks/faults]
+Usage: python3 tests/faults/make_faults.py [--slice ODB] [--top ODB] [--top-spef SPEF] [--out build/checks/faults]
 It runs itself again under 'openroad -python' when odb is not importable.
 """
 
@@ -41,6 +41,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--slice", default=os.path.join(ROOT, "build/ffm_slice/results/3_place.odb"))
     parser.add_argument("--top", default=os.path.join(ROOT, "build/ffm_top/results/3_place.odb"))
+    parser.add_argument("--top-spef", default=os.path.join(ROOT, "build/signoff/ffm_top/parasitics/SS.spef"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build/checks/faults"))
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -95,6 +96,27 @@ def main():
         inst.setPlacementStatus("LOCKED")
     odb.write_db(database, os.path.join(args.out, "top_wide_channel.odb"))
     print(f"wrote {os.path.relpath(args.out, ROOT)}/top_wide_channel.odb")
+
+    # Clock tree: 100 times the resistance of the clk leaf net with the most registers
+    with open(args.top_spef) as handle:
+        spef = handle.read()
+    names = dict(re.findall(r"^\*(\d+) (\S+)$", spef[:spef.index("*D_NET")], re.M))
+    leaves = []
+    for net in re.finditer(r"^\*D_NET \*(\d+) \S+\n\*CONN\n(.*?)^\*END$", spef, re.M | re.S):
+        name = names.get(net.group(1), "")
+        registers = len(re.findall(r"^\*I \S+:CLK I \*D (?:SDF|DFF)", net.group(2), re.M))
+        if registers and name.startswith("clknet_") and "hclk" not in name:
+            leaves.append((-registers, name, net))
+    if not leaves:
+        raise RuntimeError(f"no clk leaf net with register clock pins in {args.top_spef}")
+    registers, name, net = min(leaves)
+    text = net.group(0)
+    resistances = text.index("*RES\n")
+    scaled = re.sub(r"^(\d+ \S+ \S+ )(\S+)", lambda line: f"{line.group(1)}{float(line.group(2)) * 100:g}",
+                    text[resistances:], flags=re.M)
+    write(os.path.join(args.out, "clock_leaf_resistance.spef"),
+          spef[:net.start()] + text[:resistances] + scaled + spef[net.end():])
+    print(f"  {name}: {-registers} registers")
 
 
 if __name__ == "__main__":

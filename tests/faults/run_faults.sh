@@ -1,13 +1,17 @@
 #!/bin/sh
 # Each of the project's own checks, run once on its bad input, must fail
 #
-# Usage: tests/faults/run_faults.sh [SLICE_ODB TOP_ODB], from the repository root
+# Usage: tests/faults/run_faults.sh [SLICE_ODB TOP_ODB [TOP_NETLIST TOP_SPEF SLICE_LIB]], from the repository root
+# The last three are the signed-off top and the slice's slow view, for the clock tree check.
 
 slice=${1:-build/ffm_slice/results/3_place.odb}
 top=${2:-build/ffm_top/results/3_place.odb}
+top_netlist=${3:-build/signoff/ffm_top/layout/final.v}
+top_spef=${4:-build/signoff/ffm_top/parasitics/SS.spef}
+slice_liberty=${5:-build/ffm_slice/results/ffm_slice_slow.lib}
 faults=build/checks/faults
 
-python3 tests/faults/make_faults.py --slice "$slice" --top "$top" --out "$faults" || exit 2
+python3 tests/faults/make_faults.py --slice "$slice" --top "$top" --top-spef "$top_spef" --out "$faults" || exit 2
 
 passed=0
 expect_failure() {
@@ -29,6 +33,9 @@ expect_failure "flat timing, 300 ps core clock" \
   scripts/flat_timing.sh -o $faults/timing_300ps -s $faults/timing_300ps.sdc "$top" "$slice"
 expect_failure "flat timing, slice cell without a library" \
   scripts/flat_timing.sh -o $faults/timing_unknown_cell "$top" $faults/timing_unknown_cell.v
+expect_failure "clock tree, one clk leaf net with 100 times its resistance" \
+  env CLOCK_TREE_NETLIST="$top_netlist" CLOCK_TREE_SPEF=$faults/clock_leaf_resistance.spef \
+  CLOCK_TREE_SLICE_LIB="$slice_liberty" sta -no_init -no_splash -threads 2 -exit scripts/check_clock_tree.tcl
 expect_failure "SLVT share, every RVT cell as SLVT" \
   python3 scripts/check_slvt.py --level ffm_slice $faults/slvt_all.v
 expect_failure "utilization, one lane removed" \
