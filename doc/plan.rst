@@ -287,11 +287,14 @@ Scan and clock gating
 
 Every flop is replaced by an ``SDFH`` scan flop. ASAP7's ``SDFHx1`` has only a QN
 output, so the chains invert at each flop, which the scan shift simulation allows
-for. The slice has 8 chains. The top has 9: chains 0 to 7 run on ``clk`` through
-the top's own segment and then through the same-numbered chain of slices 0, 1, 2
-and 3, and chain 8 holds the ``hclk`` flops. No chain mixes clocks or ends on a
-synchronizer's first stage. The scan ports are in the RTL, with outputs tied low
-there, and the flow stitches the chains.
+for. The slice has 8 chains. The top has 9: chains 0 to 7 run on ``clk`` from
+``scan_in`` through the same-numbered chain of slices 0, 1, 2 and 3 and then
+through the top's own segment to ``scan_out``, and chain 8 holds the ``hclk``
+flops. No chain mixes clocks or ends on a synchronizer's first stage. The scan
+ports are in the RTL, with outputs tied low there. The top's RTL already chains
+``scan_in[7:0]`` through the four slices, so the netlist and the RTL agree at
+every slice input, and the flow stitches only the top's own flops (chain c
+starts at ``u_slice3.scan_out[c]``).
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``ffm_clock_gate``
 wrapper, whose test enable is the ``scan_en`` port, so every gated register
@@ -435,16 +438,96 @@ straps. The slice's supply pins are its M6 straps, which the top's M7 straps
 join.
 
 Static IR drop must stay within 3 % per rail in all, and since the two levels'
-drops add, we share it as 1.0 % in the slice and 2.0 % at the top, 6.3 mV and
-12.6 mV of the 0.63 V supply. The top's share is larger because it carries the
-current of all four slices from the feed points to the slices' pins. We take
-1.2 mW per 256x32 bank and 3.5 mW per 64x256 macro. A slice's banks draw
-16 x 1.2 = 19.2 mW, 30.5 mA, and the unit's macros
-(4 x 19.2 + 4 x 3.5 = 90.8 mW) 144 mA. The top is fed where the chip's M8 straps
-cross its M7 straps, taken as every 40 um for each rail, which gives about
-10 x 6 = 60 feed points per rail over 400 by 252 um, about 2.4 mA each for the
-macros alone. The logic's share comes from the workload's activity in the power
-runs.
+drops add, we share it as 1.0 % in the slice and 2.0 % at the top. The sign-off
+command judges the drop at the typical corner's supply of 0.7 V and the power of
+the workload, so the top's share is 14 mV and the slice's 7 mV. The top's share
+is larger because it carries the current of all four slices from the feed points
+to the slices' pins. The top is fed where the chip's M8 straps cross its M7
+straps, taken as every 40 um for each rail: VDD from y = 20 um and VSS from
+y = 40 um.
+
+Currents
+--------
+
+Each slice draws 80.2 mW on its own workload (``slice_signoff_3``), which is
+114.6 mA in each rail, and the four together 458 mA. The spine draws the rest of
+the unit's 368.3 mW: 47.4 mW or 68 mA, of which the four landing-buffer macros
+take 26.3 mW. About 87 % of the top's current therefore passes through the slices'
+pins.
+
+The path of a slice's current, and what each step costs, with the kit's
+resistances as the sign-off command takes them (M6 0.38 and M7 0.401 ohm per
+square, 8.2 ohm per V6 cut):
+
+====================================  ==========================================
+step                                  resistance
+====================================  ==========================================
+feed point to M7 strap                one point each time a chip strap crosses
+M7 strap, 0.544 um wide               0.74 ohm per um
+V6 array where M7 crosses a slice     7 cuts, 1.2 ohm
+strap
+slice M6 pin strap, 0.544 um wide     0.70 ohm per um
+====================================  ==========================================
+
+What went wrong first
+---------------------
+
+The first routed top (``top_signoff_2``) read 7.9 % on VDD and 11.0 % on VSS.
+Its drop map puts the worst node of each rail on the slices, and there on one
+point: the centre of the slice. The IR analysis takes a block's current at the
+centre of each of the block's supply pin shapes, and the slice's LEF gave each
+M6 strap as one shape across the whole slice. So the 114.6 mA of a rail entered
+at seven points on the slice's centre line, about 16 mA each, and had to reach
+the top's M7 through the narrow strap itself. At u_slice3 the VSS strap at
+y = 83.8 um carried 16.8 mA over the 2.47 um between the centre and the nearest
+VSS strap of M7, 1.7 ohm and 29 mV in that one piece. VSS was worse than VDD
+because the nearest VDD strap of M7 happened to lie 1.38 um from the centre line.
+Above the slices the top had a strap of each rail every 10.8 um.
+
+The slice really draws its current into each M6 strap through its V5 vias, every
+2.7 um where its M5 straps cross (every 2.0 um over the banks). The slice's
+abstract now gives each strap as those segments, 1,078 in all, each reaching half
+way to the neighbouring vias, so that the analysis takes the current where it
+enters. The metal is the same.
+
+The grid
+--------
+
+With the current spread over the slice, the drop is set by the M7 straps that
+carry it to the feed points. Between two feed points 40 um apart, a strap that
+collects a current I evenly along its length drops I R / 8 at its middle. Above a
+slice each 2.7 um of width draws about 114.6 mA x 2.7 / 202 = 1.5 mA, of which
+0.6 mA falls between two feed points, so a strap every 2.7 um drops
+0.6 mA x 29.5 ohm / 8 = 2.2 mV there, and a strap every 10.8 um four times as
+much. Along the die's south edge the first VSS feed point is at y = 40 um, so the
+bottom 40 um of the south slices are fed from one side only, and there the drop is
+four times that of a strap fed at both ends. We therefore give each rail an M7
+strap every 2.7 um over the whole die: the rules allow no M7 wider than 0.544 um,
+and the top routes very little on M7 (3.4 mm of its 406 mm of wire in the first
+routed top). In the spine the M5 pairs go from 5.4 to 2.7 um, as in the slice,
+because the ingress and merger registers at the spine's ends draw the spine's
+densest current.
+
+We judged the grid by running the sign-off command's IR script on the first
+routed top with its grid rebuilt by pdngen, before rebuilding the top:
+
+=========================================  ==========  =========  =========
+grid                                       slice pins  VDD        VSS
+=========================================  ==========  =========  =========
+M7 every 10.8 um, spine M5 every 5.4 um    one a strap 7.9 %      11.0 %
+M7 every 2.7 um, spine M5 every 2.7 um     one a strap            5.0 %
+M7 every 10.8 um, spine M5 every 5.4 um    segments    1.7 %      1.8 %
+M7 every 2.7 um, spine M5 every 5.4 um     segments    1.4 %      1.0 %
+M7 every 2.7 um, spine M5 every 2.7 um     segments    0.74 %     0.86 %
+=========================================  ==========  =========  =========
+
+The first row is the sign-off run itself. With the pins given as one shape a strap,
+no grid above the slice helps much, since the current still has to leave seven
+points through the slice's own strap. With the segments and the dense grid, the
+worst node of both rails moves into the spine's west end, among the ingress
+registers, at 6 mV, well inside the 14 mV share and the 10.5 mV (1.5 %) that we
+aim for to leave room for the ECOs. The figures of the rebuilt top are in the
+README.
 
 
 Late changes
@@ -458,18 +541,74 @@ cells, counted against the first synthesized netlist before freeze, and its new
 flops join existing clock leaves and scan chains. The floorplan leaves room for
 them beside the pair scheduler and the dispatcher's credit logic.
 
-ECO 1 (slice). Tag bit 4 of a request-field beat marks the field as absent, and
-every pair that includes an absent field then adds nothing. Sixteen flops hold the
-flags of the two request slots (2 x 8 fields), and about 80 gates at issue, where
-the table already gives each lane's fields and the request slot, clear that
-lane's valid bit. Because the first-step flag travels apart from valid, a cleared
-valid on a group's first step still restarts the accumulator, at zero. That is
-about 96 cells against a limit of 1 % of about 22,000, some 220. The base ignores
-the bit until the model team approves the change.
+Together they make revision B, which is specified in *Ruapehu-FFM interface*,
+section Revision B. The counts below are estimates, taken against the first
+synthesized netlists (slice 22,838 cells, top 8,239), so the bound is 228 cells
+added or moved in the slice and 82 in the top, hold and slew buffers included.
+Each ECO run reports its own count against that bound.
 
-ECO 2 (top). The dispatcher holds one candidate slot per slice for a new
-request's first candidate. Any other candidate group may take a slice's credit
-only while that slice has two or more, so the first candidate of a new request
-never waits behind the previous request's backlog for a slot. It is about 30
-gates against a limit of about 120 (1 % of 12,000), pending the host-scheduler
-team's agreement. Scores and their order do not change.
+ECO 1 (slice). Tag bit 4 of a request-field beat marks the field as absent, and
+every pair that includes an absent field then adds nothing. Sixteen flags hold
+the bits of the two request slots (2 x 8 fields). They sit beside the pair
+scheduler, on a clock leaf there whose gate, if any, is open in every cycle that
+writes a beat, so that a request written into an idle slice (the first after a
+reset, or after a pause) still sets its flags. They are written from the beat port
+registers with the beat's bank write. At issue, where the table already gives each lane's two
+fields and the group's request slot, about 70 gates pick each lane's two flags
+and clear that lane's valid bit. Because the first-step flag travels apart from
+valid, a cleared valid on a group's first step still restarts the accumulator, at
+zero. The base synthesis removed the port register of ``bus_data[487:484]``,
+because nothing read it, so the ECO also adds the register of bit 484 beside the
+other beat registers at the south edge, behind their clock gate, and routes the
+existing pin to it. Little room was left there, so the register may sit a few
+microns from its neighbours, and the cells that detailed placement moves to make
+room count against the bound. The flags have no reset, because a request writes all
+eight flags of its slot before any step reads them.
+
+=================================================  =====================
+slice cells added                                  estimate
+=================================================  =====================
+port register of bit 484                           1
+absent flags                                       16
+flag write: field and slot decode, load muxes      40
+issue: flag selection and valid clear, 4 lanes     70
+hold and slew buffers (about 1.3 per flop)         22
+total, against a bound of 228                      149
+=================================================  =====================
+
+The 17 flops join the slice's existing chains, two or three to a chain, which
+also lengthens the top's chains 0 to 7 that pass through the slices. With the new
+register ``bus_data[484]`` gets a setup and hold check in the slice's views, so the
+revision B top is timed with the revision B slice views. The top needs no change
+for ECO 1, because it already carries all 512 bits to the slices. Its path to
+each slice's ``bus_data[484]`` pin was untimed in revision A, since nothing in the
+slice read it, so any repair on those four paths is made by the top's ECO 2 script
+and counted against the top's bound. Each ECO run reports cells added and cells
+moved separately against its bound.
+
+ECO 2 (top). The dispatcher keeps one candidate slot per slice for a new
+request's first candidate. One flop beside the credit counts records whether the
+last group sent was a request group. In the look-ahead, each slice's credit test
+becomes two or more, or one or more for a first candidate, and the round-robin
+pick and the candidate check use it unchanged. The ID register's low byte goes
+from 0x01 to 0x02 in the AHB-Lite slave's read data, so that software can tell
+the revisions apart.
+
+=================================================  =====================
+top cells added                                    estimate
+=================================================  =====================
+first-candidate flop, set, clear and reset         3
+credit test per slice (4 slices)                   8
+ID low byte                                        2
+hold and slew buffers                              5
+total, against a bound of 82                       18
+=================================================  =====================
+
+The reserve never lets a group pass an earlier one, so it cannot change scores or
+their order. It holds a group back only at a slice that counts 13 candidates or
+more, which the sustained workload never reaches (the slices are faster than the
+bus at four lanes), so revision B keeps one beat per cycle. Under back-pressure
+from ``out_ready`` the slices then hold at most 53 candidates instead of 56, and a new
+request's first candidate never waits for a slot, although it can wait longer for
+the previous request's remaining candidates. The change waits for the
+host-scheduler team's agreement, and ECO 1 for the model team's.

@@ -65,10 +65,11 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable_restore.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
-# Clock tree on M5 with strong buffers. The slice clock pins are set early by the slices'
-# own insertion delay, read from their views; the landing-buffer macros join the register
-# tree afterwards. Timing repair waits for the budgets that follow the tree.
-export PRE_CTS_TCL = $(FLOW_DIR)/slice_clock.tcl
+# Clock tree: our own trunk along the spine, local trees below its taps, leaves balanced
+# after. The slice clock pins get a branch of their own, early by the slices' insertion
+# delay; the landing-buffer macros join the register tree. Timing repair waits for the
+# budgets that follow the tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1

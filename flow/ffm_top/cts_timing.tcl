@@ -2,40 +2,21 @@
 
 set block [ord::get_db_block]
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  utl::error FLW 971 "net [$net getName] has no driving cell"
-}
-
-# Each macro gets a clock buffer of its own at its clock pin, fed from the net ahead of
-# the clock gate of its write data register, as in the slice. The macro is then clocked
-# 30 to 50 ps before that register, which covers most of its 50 ps input hold.
+# Each macro gets a clock buffer of its own at its clock pin, fed from the trunk buffer
+# of its half of the spine. clock_balance.tcl then delays it to clock the macro a
+# little ahead of the registers, which covers most of the macro's 50 ps input hold.
 set ram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set index 0
 foreach ram [$block getInsts] {
   if {![string match "fakeram7_*" [[$ram getMaster] getName]]} {
     continue
   }
-
-  # Write data register, behind its inverter
-  set data [net_driver [[$ram findITerm {wd_in[0]}] getNet]]
-  while {[$data findITerm CLK] eq "NULL"} {
-    set data [net_driver [[$data findITerm A] getNet]]
-  }
-
-  # Up its branch of the tree to the clock gate
-  set driver [net_driver [[$data findITerm CLK] getNet]]
-  while {[$driver findITerm GCLK] eq "NULL"} {
-    set driver [net_driver [[$driver findITerm A] getNet]]
-  }
-  set source [[$driver findITerm CLK] getNet]
-
   set clock_pin [$ram findITerm clk]
   set box [$clock_pin getBBox]
+  set side [expr {[$box xMin] < $centre_x ? "west" : "east"}]
+  set source [$block findNet clk_trunk_${side}_net]
   set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$index]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
   $buffer setPlacementStatus PLACED
@@ -44,7 +25,7 @@ foreach ram [$block getInsts] {
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   $clock_pin connect $net
-  utl::info FLW 972 "Macro [$ram getName] clocked from [$source getName] ahead of [$driver getName]"
+  utl::info FLW 972 "Macro [$ram getName] clocked from [$source getName]"
   incr index
 }
 detailed_placement
@@ -55,9 +36,18 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 log_cmd estimate_parasitics -placement
 
-# Port registers at the early end of the tree go behind delay buffers of their own
+# Leaves level with each other, ingress registers a little ahead, slices early by their insertion
+source $::env(FLOW_DIR)/clock_balance.tcl
+detailed_placement
+log_cmd estimate_parasitics -placement
+
+# Port registers still early go behind delay buffers of their own
 source $::env(FLOW_DIR)/port_clock.tcl
 detailed_placement
+log_cmd estimate_parasitics -placement
+
+# Scan chains in the order of the tree's leaves
+source flow/common/scan_reorder.tcl
 log_cmd estimate_parasitics -placement
 
 # Clock latency with the slices' registers counted behind their clk pins, at each corner
@@ -65,10 +55,7 @@ set report $::env(REPORTS_DIR)/4_cts_clock.rpt
 report_clock_latency -include_internal_latency > $report
 report_clock_skew -include_internal_latency >> $report
 
-# Setup and hold at both corners. Hold takes about 3,700 buffers, more than the resizer's
-# default ceiling of a fifth of the instances: about 1,500 sit on the ingress data inputs,
-# whose minimum input delay of 0 counts from the mean clock arrival, and most of the rest
-# on scan-in pins between registers of different clock-gate branches.
+# Setup and hold at both corners
 repair_timing_helper -max_buffer_percent 40
 
 # Hold of scan_en's own paths, which the functional constraints hold low. Hold checks do not

@@ -1,15 +1,15 @@
 # Port registers near the mean clock arrival
 #
 # The port budgets count from the mean clock arrival of each clock's registers, and
-# sign-off holds the registers on port paths within 5 % of the period of that mean.
-# The register tree spreads over about 100 ps across the spine, so port registers at
-# its early end are delayed here: those of one leaf net that are early go behind a
-# chain of buffers of their own, placed among them, one buffer a round until the
-# group sits within PORT_CLOCK_WINDOW of the mean. Late port registers are left
-# alone; none came out later than the bar. Sourced from cts_timing.tcl with the
-# SDC read and placement parasitics estimated.
+# sign-off holds the registers on port paths within 5 % of the period of that mean
+# (47 ps). After the balance, a port register that is still more than the window
+# early, for instance one whose leaf sits at the early end of its group, goes behind
+# a buffer of its own with the early registers of its leaf, one buffer a round. The
+# window leaves room for the ingress registers, which are clocked a little early on
+# purpose. Sourced from cts_timing.tcl with the SDC read and placement parasitics
+# estimated.
 
-set ::port_clock_window 20.0
+set ::port_clock_window 30.0
 set ::port_clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 # Latest arrival of a register clock pin over the corners, the slow one's (ps)
