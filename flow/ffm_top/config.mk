@@ -54,9 +54,10 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 # Two layers a side: 514 ingress pins share 60 um of west edge, and the
-# AHB-Lite pins share the 10 um channel between the north slices.
+# AHB-Lite pins share the 10 um channel between the north slices. North and south
+# pins stay off M7, whose supply straps reach the die edge every 2.7 um.
 export IO_PLACER_H = M4 M6
-export IO_PLACER_V = M5 M7
+export IO_PLACER_V = M3 M5
 export TNS_END_PERCENT = 100
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable_restore.tcl
