@@ -28,3 +28,6 @@ slice_signoff_3,ffm_slice,sign-off,+0.035,,+0.007,,0,3997,"SIGNOFF PASS ffm_slic
 top_eco_1,ffm_top,ECO,+0.0193,0.000,-0.0122,0,0,90289,"final_eco.tcl round 1 on top_route_2 (26 min): 11 late and 11 early port groups, 15 clock pins buffered, 6 slew and 207 hold buffers; port registers -17.1 to +51.1 ps of the mean (estimate); round 2 stopped on a clock pin without a net"
 flat_final_1,ffm_top+ffm_slice,sign-off,+0.0403,0.000,-0.0258,,,,"flat timing script on both final netlists and the signoff SPEFs: hold misses at 6 top registers (TNS -53.3 ps), none in a slice; 1,274 unannotated drivers are CTS dummy loads, tie cells and unread inputs"
 top_signoff_2,ffm_top,sign-off,+0.0102,,-0.0084,0,7284,2272,"SIGNOFF OPEN ffm_top (22 passed): hold 1 endpoint a corner, port skew 48.8 ps, clock slew 61.2 ps TT, 10 data slews, IR VDD 7.9 % VSS 11.0 %, tool items equiv/rtl macros and DRC M4.W.3 on bank pins; LVS, routing, grid, gatesim pass"
+slice_route_2,ffm_slice,route,+0.0393,0.000,+0.0081,0,0,3822,"from the tree stage on with scan chains in clock-leaf order and segmented supply pins in the abstract: 2,868 hold buffers in the routed slice (5,261 before; scan inputs 2,900 to 219); ORFS final report"
+slice_signoff_4,ffm_slice,sign-off,+0.0437,,+0.0052,0,0,3822,"SIGNOFF PASS ffm_slice (28 passed) on slice_route_2 at commit 897610a; power 80.1 mW, synth 22,948 cells, die 20,394 um2 (goal 20,400)"
+top_trial_1,ffm_top,route,,,,0,9,,"trial in a scratch folder with the dense M7 grid, own clock trunk and the old slice views: 1,575 hold buffers after the tree and 561 at global route, no overflow; detailed route ended on 9 M7 spacing markers between north and south pins and the supply straps at the die edge (pins moved to M3 and M5)"

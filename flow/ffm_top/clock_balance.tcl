@@ -74,6 +74,30 @@ foreach endpoint [get_fanout -from [get_ports {in_valid in_data*}] -endpoints_on
   }
 }
 
+# Whether a net hangs from a trunk buffer, through any buffers that the tree builder's
+# wire repair put on the trunk
+proc balance_on_trunk {net} {
+  for {set depth 0} {$depth < 10} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[regexp {^clk_(trunk|pad)_} [$driver getName]]} {
+      return 1
+    }
+    if {![string match "BUF*" [[$driver getMaster] getName]] || [string match "clk_tap_*" [$driver getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # The tap buffer or large clock gate that a register hangs from
 proc balance_group {pin} {
   set net [[sta::sta_to_db_pin $pin] getNet]
@@ -96,12 +120,8 @@ proc balance_group {pin} {
       set input [$driver findITerm A]
     }
     set net [$input getNet]
-    if {[string match "ICG*" [[$driver getMaster] getName]]} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {^clk_(trunk|pad)_} [[$iterm getInst] getName]]} {
-          return $driver
-        }
-      }
+    if {[string match "ICG*" [[$driver getMaster] getName]] && [balance_on_trunk $net]} {
+      return $driver
     }
   }
   return ""
