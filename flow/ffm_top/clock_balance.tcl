@@ -32,7 +32,7 @@ proc balance_centre {iterms} {
 }
 
 # A buffer between a net and all its loads, at the loads' centre
-proc balance_insert {net name} {
+proc balance_insert {net name {master ""}} {
   set block [ord::get_db_block]
   set loads {}
   foreach iterm [$net getITerms] {
@@ -41,7 +41,10 @@ proc balance_insert {net name} {
     }
   }
   lassign [balance_centre $loads] x y
-  set buffer [odb::dbInst_create $block $::balance_buffer $name]
+  if {$master eq ""} {
+    set master $::balance_buffer
+  }
+  set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set inner [odb::dbNet_create $block ${name}_net]
@@ -376,7 +379,8 @@ for {set round 1} {$round <= 16} {incr round} {
     [$buffer findITerm Y] connect $net
   } else {
     foreach pin [lsort -unique [lmap pin $slice_pins { get_full_name [get_nets -of_objects $pin] }]] {
-      balance_insert [$block findNet $pin] clk_slices_delay_${round}_[incr index]
+      balance_insert [$block findNet $pin] clk_slices_delay_${round}_[incr index] \
+        [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
     }
   }
 }
