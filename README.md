@@ -12,12 +12,15 @@ four 64x256 macros, dispatcher, merger, registers and clock crossings).
 
 ![Routed top: four slices (R0, MY, MX, R180) around the spine, landing-buffer macros at its ends, top logic between them](doc/images/ffm_top_routed.png)
 
-**Status: not signed off.** The slice reads SIGNOFF PASS (29 checks). The top is
-routed to GDS and its full `signoff run` reads SIGNOFF OPEN: 22 checks pass, and what
-fails is all listed in `signoff/pending` with its figure: hold at one endpoint per
-corner (-8.4 ps worst), port-register skew and clock-pin slew by 1.6 and 1.2 ps, ten
-data pins over the slew limit, static IR drop, and three items that the command cannot
-judge here (rows starting with `tool:`, each with a stand-in check).
+**Status: not signed off.** The slice reads SIGNOFF PASS (slice_signoff_4, 28 checks,
+commit `4828bc3`). The top was rebuilt with a dense M7 grid, its own clock trunk and
+scan chains in clock-leaf order. Its full `signoff run` on the routed database before
+its ECO stage (top_signoff_3, commit `4828bc3`) passes 23 checks, among them setup
++33.9 ps and hold +2.5 ps at every corner, port-register skew 39.5 ps, static IR drop
+0.87 % and LVS. What is open stands in `signoff/pending`: 33 data pins over the slew
+limit, clock slew 85.2 ps at TT on the ingress taps, 32 slice scan inputs that the
+top's scan reorder rewires (so equiv fails), and the DRC tool row. The routed-database
+ECO stage, which should fix the slews, ran out of time, so `make top` ends in it.
 
 RTL freeze: commit `7d5c243`. After it, an RTL change needs a reason from a report,
 a review finding or a failing test. Since then the top's RTL chains `scan_in[7:0]`
@@ -34,13 +37,13 @@ landing-buffer macros rest on their typical-only view (10 % derate) and are esti
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 0.943 ns, no negative slack, both modes, every corner | setup +34.6 ps SS, hold +6.8 ps FF, shift setup +5.7 ns | slice_signoff_3 |
-| core clock, top | as above | setup +10.2 ps SS; hold -8.4 ps FF and -0.8 ps SS, one endpoint each | top_signoff_2 |
-| port-register skew | within 47.15 ps of the mean arrival | slice 35.1 ps; top 48.8 ps SS, 8 of 580 port registers over | slice_signoff_3, top_signoff_2 |
-| clock-pin slew at TT | 60 ps | slice 27.7 ps; top 61.2 ps, 10 of 2,508 pins over | slice_signoff_3, top_signoff_2 |
-| static IR drop | slice 1.0 %, top 2.0 % | slice 0.46 %; top VDD 7.9 %, VSS 11.0 % | slice_signoff_3, top_signoff_2 |
+| core clock, slice | 0.943 ns, no negative slack, both modes, every corner | setup +43.7 ps SS, hold +5.2 ps FF, shift setup +5.7 ns | slice_signoff_4 |
+| core clock, top | as above | setup +33.9 ps SS, hold +2.5 ps (routed, before the ECO stage) | top_signoff_3 |
+| port-register skew | within 47.15 ps of the mean arrival | slice 35.5 ps (slice_signoff_4); top 48.8 ps SS, 8 of 580 port registers over | slice_signoff_3, top_signoff_2 |
+| clock-pin slew at TT | 60 ps | slice 27.1 ps (slice_signoff_4); top 61.2 ps, 10 of 2,508 pins over | slice_signoff_3, top_signoff_2 |
+| static IR drop | slice 1.0 %, top 2.0 % | slice 0.46 % (slice_signoff_4); top 0.87 % worst rail (top_signoff_3; 11.0 % in top_signoff_2) | slice_signoff_4, top_signoff_3 |
 | flat timing across the levels | no negative slack | setup +40.3 ps SS, hold -25.8 ps FF at 6 top registers, none inside a slice | `make check-flat-timing` (flat_final_1) |
-| power | no limit | slice 80.2 mW on its workload; unit 368.3 mW with four slices (estimate: the macros have typical-only views) | slice_signoff_3, top_signoff_2 |
+| power | no limit | slice 80.1 mW on its workload (slice_signoff_4); unit 368.3 mW with four slices (estimate: the macros have typical-only views) | slice_signoff_3, top_signoff_2 |
 | throughput, unit | 1.0 cycle per beat at most | 1.000000 (100 requests x 64 candidates, in_ready never fell) | top bench, +test=workload |
 | throughput, slice | 31 cycles per candidate at most | 28.878 (15th to 64th result; 31 in steady state) | slice bench, +test=workload |
 | slice size | about 22,000 cells, at most 44,000 | 22,838 at the first synthesis, LANES = 4; 29,436 placed cells routed | slice_synth_1, slice_signoff_3 |
