@@ -1,25 +1,18 @@
-# ECO on the routed top, on the extracted parasitics of the final report
-#
-# 1. Port registers near the mean clock arrival. Sign-off holds the registers on port
-#    paths within 5 % of the period of each clock's mean register arrival, at every
-#    corner. Placement estimates misjudged the routed tree by about 20 ps at the west
-#    end of the spine, so the balance is finished here on the extracted arrivals of the
-#    slow corner: the late port registers of one leaf are fed by a buffer of their own
-#    from higher up the tree, and an early group goes behind buffers of its own.
-# 2. Clock pins whose slew is high get a buffer beside them, fed from their leaf.
-# 3. Slew and capacitance repair, then hold repair at both corners.
-# Only new cells move; the nets whose pins changed are routed again, then filler.
-# The result is 6_1_fill.odb, from which the final report and the GDS are made again.
-# Run twice by the flow: the second round sees the first one's extracted result.
+# ECO on the routed top, repaired and checked on extracted parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+
+# The port budgets are taken from the mean clock arrival when the constraints are read,
+# so they are read after the parasitics, as sign-off does.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+read_sdc $::env(TOP_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -29,7 +22,10 @@ set window 15.0
 set stage_delay 22.0
 set clock_slew_limit 65.0
 set hold_margin 10.0
-set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set slew_target [expr {1.0 - $::env(SLEW_MARGIN) / 100.0}]
+set capacitance_target [expr {1.0 - $::env(CAP_MARGIN) / 100.0}]
+set rounds 4
+set delay_buffer [$db findMaster BUFx4_ASAP7_75t_L]
 
 proc eco_is_register {pin} {
   set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -42,6 +38,9 @@ proc eco_arrival {pin} {
 }
 
 proc eco_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
@@ -87,9 +86,21 @@ proc eco_port_registers {clock ports} {
   return $registers
 }
 
-# A chain of buffers between a leaf net and some of its sinks, at the sinks' centre
+# Database pin of a clock pin, or "" where the pin has no net
+proc eco_connected_iterm {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  return $iterm
+}
+
+# A chain of buffers between a net of the tree and some sinks, at the sinks' centre.
+# Names already in the block are passed over, so a database that has been through this
+# ECO before takes new ones.
 set ::eco_index 0
-proc eco_buffer_chain {leaf iterms count} {
+set ::eco_clock_buffers 0
+proc eco_buffer_chain {source iterms count} {
   set block [ord::get_db_block]
   set x 0
   set y 0
@@ -100,26 +111,169 @@ proc eco_buffer_chain {leaf iterms count} {
   }
   set x [expr {$x / [llength $iterms]}]
   set y [expr {$y / [llength $iterms]}]
-  set source $leaf
   for {set stage 0} {$stage < $count} {incr stage} {
-    set buffer [odb::dbInst_create $block $::delay_buffer_master clkbuf_eco_$::eco_index]
+    while {[$block findInst clkbuf_eco_$::eco_index] ne "NULL" || [$block findNet clknet_eco_$::eco_index] ne "NULL"} {
+      incr ::eco_index
+    }
+    set buffer [odb::dbInst_create $block $::delay_buffer clkbuf_eco_$::eco_index]
+    set net [odb::dbNet_create $block clknet_eco_$::eco_index]
+    if {$buffer eq "NULL" || $net eq "NULL"} {
+      utl::error FLW 980 "ECO: clock buffer clkbuf_eco_$::eco_index could not be made"
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clknet_eco_$::eco_index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     set source $net
     incr ::eco_index
+    incr ::eco_clock_buffers
   }
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $source
   }
 }
-set ::delay_buffer_master $delay_buffer
 
-# Decisions first, all on the extracted arrivals
+# Slew and capacitance checks as report_check_types gives them: {kind pin limit value}.
+# A line that is not understood stops the run rather than pass for a clean check.
+proc eco_limit_checks {args} {
+  sta::redirect_string_begin
+  set failed [catch {report_check_types -no_line_splits {*}$args} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    utl::error FLW 981 "ECO: report_check_types $args: $message"
+  }
+  set checks {}
+  set kind ""
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "Pin *" $line] || [regexp {^-+$} $line]} continue
+    if {$line in {"max slew" "max capacitance" "max fanout"}} {
+      set kind [lindex $line 1]
+    } elseif {$kind ne "" && [regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+\s*(\(VIOLATED\)|\(MET\))?$} $line -> pin limit value]} {
+      lappend checks [list $kind $pin $limit $value]
+    } else {
+      utl::error FLW 982 "ECO: unparsed line of report_check_types: $line"
+    }
+  }
+  return $checks
+}
+
+# Load of a net against the repair targets: 1.0 or less meets them
+proc eco_net_load {net} {
+  set worst 0.0
+  foreach check [eco_limit_checks -max_slew -max_capacitance -net $net] {
+    lassign $check kind pin limit value
+    set target [expr {$kind eq "slew" ? $::slew_target : $::capacitance_target}]
+    set worst [expr {max($worst, $value / ($limit * $target))}]
+  }
+  return $worst
+}
+
+# Stronger cells of the same function and threshold voltage, weakest first. ASAP7 names
+# carry the drive strength (INVx3_ASAP7_75t_R), and an f after it marks a faster variant.
+proc eco_stronger_masters {master} {
+  if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(.+)$} [$master getName] -> family drive fast vt]} {
+    return {}
+  }
+  set own [expr {$drive + ($fast eq "f" ? 0.5 : 0.0)}]
+  set found {}
+  foreach library [$::db getLibs] {
+    foreach other [$library getMasters] {
+      set name [$other getName]
+      if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(.+)$} $name -> other_family other_drive other_fast other_vt]} continue
+      if {$other_family ne $family || $other_vt ne $vt} continue
+      set strength [expr {$other_drive + ($other_fast eq "f" ? 0.5 : 0.0)}]
+      if {$strength <= $own} continue
+      set usable 1
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set usable 0
+        }
+      }
+      if {$usable && [get_lib_cells -quiet */$name] ne ""} {
+        lappend found [list $strength $other]
+      }
+    }
+  }
+  lmap entry [lsort -real -index 0 $found] {lindex $entry 1}
+}
+
+# Drivers of slew and capacitance violators take the weakest stronger cell that brings
+# their net within the targets on the extracted load, or else the one that comes closest.
+# repair_design sizes from its own Steiner estimate, which misses the detours of the bus
+# nets over the slices, so it leaves those nets as they are.
+proc eco_upsize_drivers {} {
+  set nets [dict create]
+  set skipped 0
+  foreach check [eco_limit_checks -max_slew -max_capacitance -violators] {
+    set pin [get_pins -quiet [lindex $check 1]]
+    if {$pin eq ""} {
+      incr skipped
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      incr skipped
+      continue
+    }
+    dict set nets [get_full_name $net] $net
+  }
+  set upsized 0
+  dict for {name net} $nets {
+    set db_net [sta::sta_to_db_net $net]
+    set driver [eco_driver $db_net]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || $driver eq "" || [[$driver getMaster] isBlock]} {
+      incr skipped
+      continue
+    }
+    set original [$driver getMaster]
+    set best $original
+    set best_load [eco_net_load $net]
+    foreach master [eco_stronger_masters $original] {
+      $driver swapMaster $master
+      set load [eco_net_load $net]
+      if {$load < $best_load} {
+        set best $master
+        set best_load $load
+      }
+      if {$load <= 1.0} break
+    }
+    $driver swapMaster $best
+    if {$best ne $original} {
+      incr upsized
+      utl::info FLW 990 [format "ECO: %s %s -> %s, net %s at %.2f of its targets" \
+        [$driver getName] [$original getName] [$best getName] $name $best_load]
+    }
+  }
+  return [list $upsized $skipped]
+}
+
+# Slew and capacitance violations over all corners, and the worst hold slack (ps)
+proc eco_violations {} {
+  list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+proc eco_summary {label} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    set slew [lindex [eco_limit_checks -max_slew -scenes $corner] 0]
+    utl::info FLW 991 [format "ECO %s, %s corner: setup %.1f ps, hold %.1f ps, worst slew %.1f ps (limit %.1f) at %s" \
+      $label $corner $setup $hold [lindex $slew 3] [lindex $slew 2] [lindex $slew 1]]
+  }
+}
+
+# Clock decisions, all on the extracted arrivals
+#
+# Sign-off holds the registers on port paths within 5 % of the period of each clock's
+# mean register arrival, at every corner. Placement estimates misjudged the routed tree
+# by about 20 ps at the west end of the spine, so the balance is finished here: late port
+# registers of one leaf are fed by a buffer of their own from higher up the tree, and
+# an early group goes behind buffers of its own.
 set clock clk
 set ports [get_ports {in_valid in_data* in_ready out_valid out_ready out_data* scan_in* scan_out*}]
 set sum 0.0
@@ -135,14 +289,19 @@ set mean [expr {$sum / $count}]
 set late_groups [dict create]
 set early_groups [dict create]
 set stayed 0
+set unconnected 0
 set earliest 0.0
 set latest 0.0
 foreach pin [eco_port_registers $clock $ports] {
+  set iterm [eco_connected_iterm $pin]
+  if {$iterm eq ""} {
+    incr unconnected
+    continue
+  }
   set arrival [eco_arrival $pin]
   set offset [expr {$arrival - $mean}]
   set earliest [expr {min($earliest, $offset)}]
   set latest [expr {max($latest, $offset)}]
-  set iterm [sta::sta_to_db_pin $pin]
   if {$offset < -$window} {
     dict lappend early_groups [[$iterm getNet] getName] [list $iterm $offset]
     continue
@@ -156,11 +315,9 @@ foreach pin [eco_port_registers $clock $ports] {
 # comes closest to the mean, without passing a clock gate.
 set taps {}
 dict for {leaf members} $late_groups {
-  set offsets {}
   set iterms {}
   foreach member $members {
     lappend iterms [lindex $member 0]
-    lappend offsets [lindex $member 1]
   }
   set net [$block findNet $leaf]
   set best ""
@@ -170,9 +327,10 @@ dict for {leaf members} $late_groups {
     if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} break
     set input [$driver findITerm A]
     set input_pin [get_pins -quiet "[$driver getName]/A"]
-    if {$input_pin eq ""} break
-    set predicted [expr {[eco_arrival $input_pin] + $stage_delay - $mean}]
+    if {$input eq "NULL" || $input_pin eq ""} break
     set net [$input getNet]
+    if {$net eq "NULL"} break
+    set predicted [expr {[eco_arrival $input_pin] + $stage_delay - $mean}]
     if {$predicted < -$window} break
     if {abs($predicted) < $best_error} {
       set best $net
@@ -185,143 +343,222 @@ dict for {leaf members} $late_groups {
   }
   lappend taps [list $best $iterms]
 }
-utl::info FLW 983 [format "ECO: %s mean register arrival %.1f ps at the slow corner; port registers from %.1f to %+.1f ps of it; %d late groups to tap higher, %d late registers without a tap, %d early groups" \
-  $clock $mean $earliest $latest [llength $taps] $stayed [dict size $early_groups]]
+utl::info FLW 983 [format "ECO: %s mean register arrival %.1f ps at the slow corner; port registers from %.1f to %+.1f ps of it; %d late groups to tap higher, %d late registers without a tap, %d early groups, %d clock pins without a net" \
+  $clock $mean $earliest $latest [llength $taps] $stayed [dict size $early_groups] $unconnected]
 
+# Clock pins whose slew is high get a buffer beside them, fed from their leaf.
 set slow_sinks {}
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max_rise]
-  if {$slew > $clock_slew_limit && [eco_is_register $pin]} {
-    lappend slow_sinks [sta::sta_to_db_pin $pin]
-    utl::info FLW 984 [format "ECO: clock pin %s slew %.1f ps at the slow corner" [get_full_name $pin] $slew]
+  if {$slew <= $clock_slew_limit || ![eco_is_register $pin]} continue
+  set iterm [eco_connected_iterm $pin]
+  if {$iterm eq ""} continue
+  lappend slow_sinks $iterm
+  utl::info FLW 984 [format "ECO: clock pin %s slew %.1f ps at the slow corner" [get_full_name $pin] $slew]
+}
+set clock_edits [expr {[llength $taps] + [dict size $early_groups] + [llength $slow_sinks]}]
+
+# Rounds of repair, routing and extraction
+#
+# Each round repairs what the parasitics of the layout show, routes the touched nets
+# again and extracts the result for the next one. Hold waits for the second round when
+# the clock tree has been edited, because the new clock nets carry no parasitics until
+# they are routed and extracted.
+source $::env(FASTROUTE_TCL)
+define_process_corner -ext_model_index 0 X
+set spef $::env(RESULTS_DIR)/6_eco.spef
+set edited 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  lassign [eco_violations] slews capacitances hold
+  set tree [expr {$round == 1 && $clock_edits > 0}]
+  utl::info FLW 985 [format "ECO round %d: %d slew and %d capacitance violations, worst hold slack %.1f ps" \
+    $round $slews $capacitances $hold]
+  if {!$tree && $slews == 0 && $capacitances == 0 && $hold >= 0.0} {
+    utl::info FLW 989 "ECO round $round: nothing left to repair"
+    break
   }
+
+  # Edits; cells already placed stay where they are.
+  remove_fillers
+  set edited 1
+  set locked {}
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+
+  set touched {}
+  if {$tree} {
+    foreach tap $taps {
+      lassign $tap net iterms
+      foreach iterm $iterms {
+        lappend touched [[$iterm getNet] getName]
+      }
+      lappend touched [$net getName]
+      eco_buffer_chain $net $iterms 1
+    }
+    dict for {leaf members} $early_groups {
+      set net [$block findNet $leaf]
+      if {$net eq "NULL"} continue
+      set offsets {}
+      set iterms {}
+      foreach member $members {
+        lappend iterms [lindex $member 0]
+        lappend offsets [lindex $member 1]
+      }
+      set group_mean [expr {([tcl::mathop::+ {*}$offsets]) / [llength $offsets]}]
+      set stages [expr {max(1, int(round(-$group_mean / $stage_delay)))}]
+      lappend touched $leaf
+      eco_buffer_chain $net $iterms $stages
+    }
+    foreach iterm $slow_sinks {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      lappend touched [$net getName]
+      eco_buffer_chain $net [list $iterm] 1
+    }
+  }
+
+  lassign [eco_upsize_drivers] upsized unresizable
+  set design_buffers 0
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    set design_buffers [rsz::repair_design_buffer_count]
+  }
+  set hold_buffers 0
+  if {!$tree && $hold < 0.0} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    set hold_buffers [rsz::hold_buffer_count]
+  }
+
+  # New and resized cells move; the others stay locked.
+  set changed {}
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      incr added
+      lappend changed $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+      lappend changed $inst
+      $inst setPlacementStatus PLACED
+    }
+  }
+  if {[llength $changed] > 0} {
+    detailed_placement
+  }
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_connect
+  if {[llength $changed] == 0} {
+    global_route -end_incremental
+    utl::warn FLW 992 "ECO round $round: no cell could be changed ($unresizable violators without a driver to size)"
+    break
+  }
+
+  # Nets whose pins changed lose their wires and are routed again.
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+  # Neighbours of changed cells lose their wires too: a pin beside a new cell can lose
+  # the access point of its old route, and the router then stops (DRT-1231). Cells are
+  # found through 2 um buckets; a neighbour is a cell within 0.5 um of a changed one.
+  set bucket [expr {2 * $dbu}]
+  set halo [expr {$dbu / 2}]
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend buckets "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
+  }
+  set neighbours 0
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set bx [expr {[$box xMin] / $bucket}]
+    set by [expr {[$box yMin] / $bucket}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
+        if {![dict exists $buckets $key]} continue
+        foreach other [dict get $buckets $key] {
+          set obox [$other getBBox]
+          if {[$obox xMin] > [$box xMax] + $halo || [$obox xMax] < [$box xMin] - $halo} continue
+          if {[$obox yMin] > [$box yMax] + $halo || [$obox yMax] < [$box yMin] - $halo} continue
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              lappend touched [$net getName]
+            }
+          }
+          incr neighbours
+        }
+      }
+    }
+  }
+  set rerouted 0
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  global_route -end_incremental
+
+  set report $::env(REPORTS_DIR)/6_eco_drc_$round.rpt
+  detailed_route -output_drc $report -verbose 1
+  set markers 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+  }
+  if {$markers > 0} {
+    utl::warn FLW 993 "ECO round $round: detailed route left $markers violations (see $report)"
+  }
+
+  # Extraction of the routed result, read at each corner as in the final report
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(TOP_SDC)
+
+  utl::info FLW 986 [format "ECO round %d: %d clock buffers, %d drivers upsized, %d buffers from repair_design, %d hold buffers, %d cells added and %d resized in all; %d cells beside them, %d nets routed again" \
+    $round [expr {$tree ? $::eco_clock_buffers : 0}] $upsized $design_buffers $hold_buffers $added $resized $neighbours $rerouted]
+  eco_summary "round $round"
 }
 
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::info FLW 985 [format "ECO: worst hold slack %.1f ps" $hold_before]
-
-# Nothing to mend: the database goes on unchanged.
-if {[llength $taps] == 0 && [dict size $early_groups] == 0 && [llength $slow_sinks] == 0 && $hold_before >= 0.0} {
-  utl::info FLW 989 "ECO: nothing to mend; the database is written unchanged"
+lassign [eco_violations] slews capacitances hold
+if {$slews > 0 || $capacitances > 0 || $hold < 0.0} {
+  utl::warn FLW 994 [format "ECO: %d slew and %d capacitance violations and hold slack %.1f ps remain" \
+    $slews $capacitances $hold]
+}
+eco_summary "result"
+if {!$edited} {
+  utl::info FLW 987 "ECO: nothing to mend; the database is written unchanged"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   return
 }
 
-# Edits
-remove_fillers
-set unlocked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unlocked $inst
-  }
-}
-set existing [dict create]
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
-}
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
-set touched {}
-foreach tap $taps {
-  lassign $tap net iterms
-  foreach iterm $iterms {
-    lappend touched [$iterm getNet]
-  }
-  lappend touched $net
-  eco_buffer_chain $net $iterms 1
-}
-dict for {leaf members} $early_groups {
-  set offsets {}
-  set iterms {}
-  foreach member $members {
-    lappend iterms [lindex $member 0]
-    lappend offsets [lindex $member 1]
-  }
-  set group_mean [expr {([tcl::mathop::+ {*}$offsets]) / [llength $offsets]}]
-  set stages [expr {max(1, int(round(-$group_mean / $stage_delay)))}]
-  set net [$block findNet $leaf]
-  lappend touched $net
-  eco_buffer_chain $net $iterms $stages
-}
-foreach iterm $slow_sinks {
-  lappend touched [$iterm getNet]
-  eco_buffer_chain [$iterm getNet] [list $iterm] 1
-}
-
-repair_design
-repair_timing -hold -hold_margin $hold_margin -verbose
-
-set new_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]]} {
-    lappend new_cells $inst
-  }
-}
-detailed_placement
-foreach inst $unlocked {
-  $inst setPlacementStatus PLACED
-}
-
-# Nets whose pins changed lose their wires and are routed again.
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend touched $net
-    }
-  }
-}
-# Neighbours of new cells lose their wires too: a pin beside a new cell can lose the
-# access point of its old route, and the router then stops (DRT-1231). Cells are found
-# through 2 um buckets; a neighbour is a cell within 0.5 um of a new one.
-set bucket [expr {2 * $dbu}]
-set halo [expr {$dbu / 2}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend buckets "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
-}
-set neighbours 0
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  set bx [expr {[$box xMin] / $bucket}]
-  set by [expr {[$box yMin] / $bucket}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
-      if {![dict exists $buckets $key]} continue
-      foreach other [dict get $buckets $key] {
-        set obox [$other getBBox]
-        if {[$obox xMin] > [$box xMax] + $halo || [$obox xMax] < [$box xMin] - $halo} continue
-        if {[$obox yMin] > [$box yMax] + $halo || [$obox yMax] < [$box yMin] - $halo} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend touched $net
-          }
-        }
-        incr neighbours
-      }
-    }
-  }
-}
-utl::info FLW 988 "ECO: $neighbours cells beside the new ones"
-set rerouted 0
-foreach net [lsort -unique $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-utl::info FLW 986 "ECO: [llength $new_cells] new cells, $rerouted nets to route again"
-global_route -end_incremental
-
-set arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-detailed_route {*}$arguments
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
 }
@@ -335,6 +572,6 @@ foreach net [$block getNets] {
   }
 }
 if {$unrouted > 0} {
-  utl::error FLW 987 "ECO: $unrouted nets left unrouted"
+  utl::error FLW 988 "ECO: $unrouted nets left unrouted"
 }
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -42,7 +42,8 @@ TOP_FLOORPLAN_INPUTS = flow/ffm_top/config.mk flow/ffm_top/die_size.tcl flow/ffm
 	$(wildcard constraints/ffm_top/*.sdc)
 TOP_PLACE_INPUTS = flow/ffm_top/config.mk flow/ffm_top/scan_stitch.tcl flow/ffm_top/pins.tcl \
 	flow/ffm_top/scan_enable.tcl flow/ffm_top/scan_enable_restore.tcl
-TOP_CTS_INPUTS = flow/ffm_top/config.mk flow/ffm_top/slice_clock.tcl flow/ffm_top/cts_timing.tcl flow/ffm_top/port_clock.tcl \
+TOP_CTS_INPUTS = flow/ffm_top/config.mk flow/ffm_top/clock_trunk.tcl flow/ffm_top/cts_timing.tcl flow/ffm_top/clock_balance.tcl \
+	flow/ffm_top/port_clock.tcl flow/common/scan_reorder.tcl $(TOP_SLICE_VIEWS)/clock_insertion.txt \
 	flow/common/scan_enable_free.tcl flow/common/scan_enable_low.tcl $(wildcard constraints/ffm_top/*.sdc)
 TOP_ROUTE_INPUTS = flow/ffm_top/config.mk
 TOP_FINAL_INPUTS = flow/ffm_top/config.mk flow/ffm_top/final_timing.tcl flow/ffm_top/final_eco.tcl $(TOP_SLICE_GDS)
@@ -59,6 +60,7 @@ $(eval $(call top_stamp,synth,SYNTH))
 # The slice's views and GDS are built first where missing; their content, not their date,
 # decides whether a stage is redone.
 $(TOP_STAMPS)/synth.hash: | $(TOP_SLICE_FILES)
+$(TOP_STAMPS)/cts.hash: | $(TOP_SLICE_VIEWS)/clock_insertion.txt
 $(TOP_STAMPS)/final.hash: | $(TOP_SLICE_GDS)
 $(eval $(call top_stamp,floorplan,FLOORPLAN))
 $(eval $(call top_stamp,place,PLACE))
@@ -84,12 +86,13 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.hash
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS) do-route
 
-# The final report, then one round of the ECO on the routed database, the final report
-# again on its result (extraction at each corner), then the GDS. A second round stopped
-# on a clock pin without a net (see runs/top_route.rst) and is not run.
+# The final report, then the ECO on the routed database, the final report again on its
+# result (extraction at each corner), then the GDS. The ECO runs once and loops inside:
+# it repairs, routes the touched nets and extracts the result, up to four rounds, until
+# the extraction shows no slew, capacitance or hold violation.
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS) do-finish
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ffm_top/final_eco.tcl RUN_LOG_NAME_STEM=6_eco_1
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ffm_top/final_eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(TOP_ORFS) do-6_report
 	$(TOP_ORFS) do-gds
 
