@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+"""Revision B sources: rtl/, tb/ and designs/ copied under a build folder, with the ECO patches applied."""
+
+import argparse
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+COPIED = ("rtl", "tb", "designs")
+PATH_KEYS = ("files", "inc", "verilog")
+
+
+def build(tree, patches):
+    if tree.exists():
+        shutil.rmtree(tree)
+    tree.mkdir(parents=True)
+    for folder in COPIED:
+        shutil.copytree(folder, tree / folder)
+    for patch in patches:
+        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-r", "-",
+                                 "-d", str(tree), "-i", str(Path(patch).resolve())], capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode:
+            sys.exit(f"{patch} does not apply to the base sources:\n{result.stderr}")
+
+    # The designs name the patched copies, from the repository's root as the signoff command reads them.
+    for design_file in sorted((tree / "designs").glob("*.json")):
+        design = json.loads(design_file.read_text())
+        for table in (design, design.get("bench") or {}):
+            for key in PATH_KEYS:
+                if isinstance(table.get(key), list):
+                    table[key] = [str(tree / path) if (tree / path).exists() else path for path in table[key]]
+        design_file.write_text(json.dumps(design, indent=2) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("tree", type=Path, help="folder to make, relative to the repository's root")
+    parser.add_argument("patches", nargs="*", help="applied in this order with patch -p1")
+    parser.add_argument("--files", metavar="DESIGN", help="print the RTL files of a design of the tree and stop")
+    args = parser.parse_args()
+    if args.files:
+        print(" ".join(json.loads((args.tree / "designs" / f"{args.files}.json").read_text())["files"]))
+        return
+    build(args.tree, args.patches)
+
+
+if __name__ == "__main__":
+    main()
