@@ -16,5 +16,6 @@ include flow/ci.mk
 ifneq ($(wildcard flow/checks.mk),)
 include flow/checks.mk
 endif
+include flow/eco.mk
 include flow/signoff.mk
 include flow/handoff.mk

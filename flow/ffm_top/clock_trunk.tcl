@@ -86,9 +86,19 @@ set quarter [expr {([$die xMax] - [$die xMin]) / 4}]
 set trunk(west) [trunk_buffer clk_trunk_west BUFx24_ASAP7_75t_L [expr {$centre_x - $quarter}] $spine_y $registers_net]
 set trunk(east) [trunk_buffer clk_trunk_east BUFx24_ASAP7_75t_L [expr {$centre_x + $quarter}] $spine_y $registers_net]
 
-# Sinks to taps: a large gate is its own tap, the rest go by sixths of the width
+# Sinks to taps: a large gate is its own tap, the rest go by sixths of the width and by
+# the columns between the landing-buffer macros. A tap whose sinks lie on both sides of a
+# macro gets its branch buffers pushed out of the macro, away from the sinks on the far
+# side, whose long leaf wires then break the clock slew limit.
 set gate_fanout 32
 set sixth [expr {([$die xMax] - [$die xMin]) / 6}]
+set macro_centres {}
+foreach inst [$block getInsts] {
+  if {[string match "fakeram7_*" [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend macro_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
 set regions [dict create]
 set gates {}
 foreach iterm $sinks {
@@ -101,7 +111,8 @@ foreach iterm $sinks {
     }
   }
   lassign [$iterm getAvgXY] found x y
-  dict lappend regions [expr {min(5, ($x - [$die xMin]) / $sixth)}] $iterm
+  set column [llength [lmap centre $macro_centres { if {$centre < $x} { set centre } else continue }]]
+  dict lappend regions [expr {min(5, ($x - [$die xMin]) / $sixth)}]$column $iterm
 }
 
 # A region of many sinks is cut at its median x, so no tap's own tree is much deeper than the rest.

@@ -114,7 +114,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_BUILD)/placed.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/synth.v
+top-final: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.odb
 
 # Placed timing of both modes: setup at the slow corner, hold at the fast one
 top-timing: $(TOP_RESULTS)/3_place.odb
