@@ -296,6 +296,11 @@ ports are in the RTL, with outputs tied low there. The top's RTL already chains
 every slice input, and the flow stitches only the top's own flops (chain c
 starts at ``u_slice3.scan_out[c]``).
 
+After the clock tree, each level cuts its chains again, walking the tree leaf by
+leaf and each leaf by placement, with the same number of chains and their lengths
+within one flop. A scan path between registers on different branches of the tree
+needs hold buffers for the skew between them, and this order leaves few such paths.
+
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``ffm_clock_gate``
 wrapper, whose test enable is the ``scan_en`` port, so every gated register
 shifts. We use them where a wide register group has a natural enable: the bus
@@ -309,6 +314,39 @@ beat_valid, and the result skid buffer's output entry (enable from out_ready,
 0.47 ns after the edge) holds its value through the enable of its registers.
 Both misses were seen on the top's clock tree (run top_cts_1 and its repeat). Yosys ``clockgate`` is not used, because it can only tie the test
 enable low, which would stop the gated clocks in shift.
+
+Top clock tree
+--------------
+
+The top's tree is built by our own hooks around the tree builder, from the
+floorplan. The ``clk`` pin sits on the south edge below the spine. A root buffer
+on the spine's centre line splits at once into the register trunk and the slice
+branch, so that delay added to one leaves the other alone. The register trunk has
+a BUFx24 at the middle of each half of the spine, and each of those drives the
+taps of its half along the centre line.
+
+A tap serves the registers of one region: a sixth of the die's width, cut again at
+the landing-buffer macros, so that no tap has registers on both sides of a macro
+(such a tap had its branch buffers pushed out of the macro, 56 um from the ingress
+registers, and 85 ps of clock slew). A region of more than 200 registers is cut at
+its median y. Each clock gate with more than 32 registers is copied for each region
+of its registers, and each copy sits at the middle of its registers on the trunk
+of its half. One gate for the east landing buffer's 256 registers, which lie from
+x 60 to 320 um, gave leaves of 110 um and 85 ps of slew. The tree builder then
+builds only below the taps, the gates and ``hclk``, and a tree whose widest leaf
+spans more than 40 um has its registers dealt out again to its own leaf buffers by
+place, where that narrows it.
+
+After the tree, each tap or gate heads a group, and a group that arrives early at
+SS gets BUFx4 stages ahead of its head until it is level with the latest group;
+the ingress groups stay 12 ps ahead, because their minimum input delay of 0 counts
+from the mean arrival. The last stage of each group is sized for the mean nearest
+its goal, from BUFx4 up (a tap drives up to 40 um of wire). Each landing-buffer
+macro has its own BUFx12 on the trunk, 40 ps ahead of the registers, which covers
+most of its 50 ps input hold. The slice branch ends in one buffer for each pair of
+slice clock pins, and it is delayed until a slice's registers, at the pin's
+arrival plus the slice's insertion of 249 ps at SS, arrive with the top's mean.
+Then the scan chains are cut again in leaf order, and hold is repaired last.
 
 
 Floorplan

@@ -7,10 +7,10 @@ $(error REVISION is A (base) or B (with both ECOs), not '$(REVISION)')
 endif
 
 # Final databases of revision B, from the ECO flows
-ECO_SLICE_ODB ?= build/eco/ffm_slice_eco1/final.odb
-ECO_SLICE_GDS ?= build/eco/ffm_slice_eco1/final.gds
-ECO_TOP_ODB ?= build/eco/ffm_top_eco2/final.odb
-ECO_TOP_GDS ?= build/eco/ffm_top_eco2/final.gds
+ECO_SLICE_ODB ?= $(ECO1_BUILD)/final.odb
+ECO_SLICE_GDS ?= $(ECO1_BUILD)/final.gds
+ECO_TOP_ODB ?= $(ECO2_BUILD)/final.odb
+ECO_TOP_GDS ?= $(ECO2_BUILD)/final.gds
 
 ifeq ($(REVISION),A)
 HANDOFF_SLICE_ODB := $(SLICE_BUILD)/final.odb

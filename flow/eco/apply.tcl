@@ -2,6 +2,7 @@
 # other cell locked, routing of the touched nets, then hold and slew repair on extracted parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/common/extract_copy.tcl
 load_design eco_base.odb eco_base.sdc
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -229,8 +230,7 @@ proc eco_reroute {changed round} {
 }
 
 proc eco_extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco.spef
+  extract_copy $::env(RESULTS_DIR)/eco_copy.odb $::env(RESULTS_DIR)/eco.spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
   }

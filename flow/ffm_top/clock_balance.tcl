@@ -255,7 +255,9 @@ proc balance_group_mean {name} {
   expr {$sum / [llength $pins]}
 }
 
-set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# A tap drives its wire from the spine to its sinks, 40 um for the one register below the
+# east landing buffer, where a BUFx2 gave 123 ps of slew at SS. BUFx4 is the weakest.
+set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 estimate_parasitics -placement
 dict for {name goal} $goals {

@@ -137,23 +137,78 @@ dict for {region iterms} $regions {
 }
 set regions $split
 
-# Each large gate moves to the middle of its registers; detailed placement legalizes it.
+# Each large gate is cloned for each region of its registers, by the same sixths and
+# macro columns as the taps, and each copy sits at the middle of its registers on the
+# trunk of its half. The east landing buffer's 256 registers lie from x 60 to 320 um, and
+# one gate for all of them gave leaves over 110 um of wire and clock slews of 85 ps at SS.
+# A region of fewer than clone_least registers joins the nearest one.
 set clock_nets {}
+set clone_least 4
 foreach iterm $gates {
   set gate [$iterm getInst]
-  set gated {}
+  set parts [dict create]
   foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      lappend gated $load
-    }
+    if {![$load isInputSignal]} continue
+    lassign [$load getAvgXY] found x y
+    set column [llength [lmap centre $macro_centres { if {$centre < $x} { set centre } else continue }]]
+    dict lappend parts [expr {min(5, ($x - [$die xMin]) / $sixth)}]$column $load
   }
-  lassign [trunk_centre $gated] x y
-  $gate setLocation $x $y
-  set side [expr {[lindex [trunk_centre [list $iterm]] 0] < $centre_x ? "west" : "east"}]
-  $iterm disconnect
-  $iterm connect $trunk($side)
-  lappend clock_nets [[[$iterm getInst] findITerm GCLK] getNet]
-  utl::info FLW 1202 "Clock gate [[$iterm getInst] getName] on the $side trunk"
+  set small [dict keys [dict filter $parts script {key loads} { expr {[llength $loads] < $clone_least} }]]
+  foreach key $small {
+    if {[dict size $parts] == 1} break
+    set loads [dict get $parts $key]
+    dict unset parts $key
+    lassign [trunk_centre $loads] x y
+    set nearest ""
+    dict for {other members} $parts {
+      lassign [trunk_centre $members] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $other
+        set best $distance
+      }
+    }
+    dict set parts $nearest [concat [dict get $parts $nearest] $loads]
+  }
+
+  # The largest part keeps the gate, each other one gets a copy with the same enables
+  set keys [lsort -decreasing -command [list apply {{parts a b} { expr {[llength [dict get $parts $a]] - [llength [dict get $parts $b]]} }} $parts] [dict keys $parts]]
+  set index 0
+  foreach key $keys {
+    set loads [dict get $parts $key]
+    if {$index == 0} {
+      set copy $gate
+      set gated [[$gate findITerm GCLK] getNet]
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$index]
+      foreach pin [$gate getITerms] {
+        set name [[$pin getMTerm] getName]
+        if {[$pin isInputSignal] && $name ne "CLK" && [$pin getNet] ne "NULL"} {
+          [$copy findITerm $name] connect [$pin getNet]
+        }
+      }
+      set gated [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_clone_$index]
+      $gated setSigType CLOCK
+      [$copy findITerm GCLK] connect $gated
+      foreach load $loads {
+        $load disconnect
+        $load connect $gated
+      }
+    }
+    lassign [trunk_centre $loads] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set side [expr {$x < $centre_x ? "west" : "east"}]
+    set clock [$copy findITerm CLK]
+    if {[$clock getNet] ne "NULL"} {
+      $clock disconnect
+    }
+    $clock connect $trunk($side)
+    lappend clock_nets $gated
+    utl::info FLW 1202 [format "Clock gate %s on the %s trunk: %d registers around x %.1f um" \
+      [$copy getName] $side [llength $loads] [expr {double($x) / $dbu}]]
+    incr index
+  }
 }
 dict for {region iterms} $regions {
   lassign [trunk_centre $iterms] x y

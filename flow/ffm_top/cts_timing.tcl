@@ -2,6 +2,9 @@
 
 set block [ord::get_db_block]
 
+# Leaves of the wide local trees regrouped by place
+source $::env(FLOW_DIR)/clock_leaves.tcl
+
 # Each macro gets a clock buffer of its own at its clock pin, fed from the trunk buffer
 # of its half of the spine. clock_balance.tcl then delays it to clock the macro a
 # little ahead of the registers, which covers most of the macro's 50 ps input hold.
@@ -54,6 +57,11 @@ log_cmd estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/4_cts_clock.rpt
 report_clock_latency -include_internal_latency > $report
 report_clock_skew -include_internal_latency >> $report
+
+# Slew with more margin than the flow's 20 %: the dispatcher's bus nets to the four slices
+# (about 160 um, four slice pins) routed at 0.83 to 1.08 of the 320 ps limit at SS after
+# the placement estimate had passed them.
+repair_design -slew_margin 35 -cap_margin 20
 
 # Setup and hold at both corners
 repair_timing_helper -max_buffer_percent 40

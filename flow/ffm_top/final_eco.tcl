@@ -1,6 +1,7 @@
 # ECO on the routed top, repaired and checked on extracted parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/common/extract_copy.tcl
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
 
@@ -535,8 +536,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   # Extraction of the routed result, read at each corner as in the final report
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  extract_copy $::env(RESULTS_DIR)/6_eco_copy.odb $spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
