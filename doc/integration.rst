@@ -10,11 +10,11 @@ stream rules are specified in *Ruapehu-FFM interface*, and the floorplan and
 budgets are derived in *Ruapehu-FFM design plan*.
 
 The block is not signed off yet. The slice passes its full sign-off (run
-slice_signoff_3). The top's full run (top_signoff_2) reads SIGNOFF OPEN, and its
-misses are listed in ``signoff/pending``. The one that concerns the chip most is
-the static IR drop of the top's grid. The top's power grid and clock tree are being
-reworked now, so every top figure that will change with them is kept in one table,
-in section Figures of the current routed top.
+slice_signoff_4). The top's full run on its routed database before the last ECO
+stage (top_signoff_4) misses hold by 4.3 ps at three endpoints and the slew limit at
+three clock-gate test-enable pins, and its misses are listed in ``signoff/pending``.
+Its static IR drop (0.79 %) and clock figures now pass. Every top figure that can
+still change is kept in one table, in section Figures of the current routed top.
 
 Every figure below names the run or the file that it comes from. Runs are listed
 in ``runs/runs.csv``.
@@ -325,25 +325,24 @@ buffer) have typical views only, and no layout. So the following are estimates:
 Figures of the current routed top
 =================================
 
-The top's power grid and clock tree are being reworked, and these figures will
-change with them. They all come from the current routed top,
-``build/ffm_top/final.odb`` (sha256 ``5badf7965233``), which is the top of run
-top_eco_1 as judged by top_signoff_2. The insertion delays are the mean clock
-arrival at the top's own registers from each clock pin. They were measured on that
-database by the hand-off's timing-view script, ``scripts/handoff_timing_model.tcl``,
-with one corner loaded per session, and ``make handoff`` writes them to
-``build/handoff/A/ffm_top/ffm_top_clock_insertion.txt``.
+These figures come from the routed top of run top_cts_8 before its ECO stage, as
+judged by top_signoff_4 (flow of commit ``069e393``). The top will be routed again
+with the test-enable change of its clock gates, so they may move by a few
+picoseconds. The insertion delays are the signoff command's mean clock arrival at
+the top's own registers from each clock pin; the hand-off's timing-view script
+(``scripts/handoff_timing_model.tcl``, one corner a session) writes the same measure
+to ``build/handoff/A/ffm_top/ffm_top_clock_insertion.txt`` when ``make handoff`` runs.
 
 ============================================  ===================================  ===============
 figure                                        value                                source
 ============================================  ===================================  ===============
-insertion delay of ``clk``, SS / TT / FF      0.464 / 0.364 / 0.307 ns             hand-off views
-insertion delay of ``hclk``, SS / TT / FF     0.165 / 0.126 / 0.104 ns             hand-off views
-port-register skew of ``clk`` at SS           48.8 ps (limit 47.15 ps)             top_signoff_2
+insertion delay of ``clk``, SS / TT / FF      0.413 / 0.320 / 0.268 ns             top_signoff_4
+insertion delay of ``hclk``, SS / TT / FF     0.197 / 0.146 / 0.118 ns             top_signoff_4
+port-register skew of ``clk`` at SS           34.6 ps (limit 47.15 ps)             top_signoff_4
 M7 supply straps                              0.544 um wide, each rail every       final database
-                                              10.8 um, VDD and VSS alternating
-static IR drop of the top's grid              VDD 7.9 %, VSS 11.0 % (limit 2.0 %)  top_signoff_2
-power of the block (estimate)                 368.3 mW                             top_signoff_2
+                                              2.7 um over the slices
+static IR drop of the top's grid              0.79 % worst rail (limit 2.0 %)      top_signoff_4
+power of the block (estimate)                 369.0 mW                             top_signoff_4
 ============================================  ===================================  ===============
 
 
@@ -352,7 +351,7 @@ Hand-off files
 
 ``make handoff`` writes the base design, revision A, from a clean checkout, and
 ``make handoff REVISION=B`` writes revision B from the ECO databases
-(``build/eco/ffm_slice_eco1`` and ``build/eco/ffm_top_eco2``, set by
+(``build/eco/ffm_slice`` and ``build/eco/ffm_top``, set by
 ``ECO_SLICE_ODB``, ``ECO_SLICE_GDS``, ``ECO_TOP_ODB`` and ``ECO_TOP_GDS``). Each
 writes ``build/handoff/<revision>/<level>/`` for both levels, with ``<level>``
 being ``ffm_top`` or ``ffm_slice``:

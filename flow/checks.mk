@@ -28,7 +28,7 @@ check-lane:
 	verilator --binary --timing -j $(NUM_CORES) --top-module ffm_lane_tb --Mdir $(CHECKS)/lane -o ffm_lane_tb \
 	  tb/models/ICGx1_ASAP7_75t_R.sv rtl/common/ffm_clock_gate.sv rtl/slice/ffm_lane.sv tb/ffm_lane_tb.sv
 	$(CHECKS)/lane/ffm_lane_tb | tee $(CHECKS)/lane/run.log
-	tail -n 1 $(CHECKS)/lane/run.log | grep -q "BENCH PASS"
+	grep -qx "BENCH PASS" $(CHECKS)/lane/run.log && ! grep -q "BENCH FAIL" $(CHECKS)/lane/run.log
 
 check-scan-slice: $(CHECK_SLICE_ODB)
 	python3 scripts/scan_shift_sim.py --odb $(CHECK_SLICE_ODB) --chains 8 --threads $(NUM_CORES) --out $(CHECKS)/scan_ffm_slice

@@ -31,3 +31,13 @@ top_signoff_2,ffm_top,sign-off,+0.0102,,-0.0084,0,7284,2272,"SIGNOFF OPEN ffm_to
 slice_route_2,ffm_slice,route,+0.0393,0.000,+0.0081,0,0,3822,"from the tree stage on with scan chains in clock-leaf order and segmented supply pins in the abstract: 2,868 hold buffers in the routed slice (5,261 before; scan inputs 2,900 to 219); ORFS final report"
 slice_signoff_4,ffm_slice,sign-off,+0.0437,,+0.0052,0,0,3822,"SIGNOFF PASS ffm_slice (28 passed) on slice_route_2 at commit 897610a; power 80.1 mW, synth 22,948 cells, die 20,394 um2 (goal 20,400)"
 top_trial_1,ffm_top,route,,,,0,9,,"trial in a scratch folder with the dense M7 grid, own clock trunk and the old slice views: 1,575 hold buffers after the tree and 561 at global route, no overflow; detailed route ended on 9 M7 spacing markers between north and south pins and the supply straps at the die edge (pins moved to M3 and M5)"
+release_run_1,ffm_slice+ffm_top,sign-off,,,,,,,"make signoff from a clean clone of 5cd0352 (4 h 38 min at four threads): slice rebuilt identical to slice_route_2 (same odb), SIGNOFF PASS ffm_slice (29 passed); SIGNOFF FAIL ffm_top (ECO stage lost its routing patches to extraction); own checks failed on check-lane (parse of the last log line) and check-clock-tree"
+top_cts_5,ffm_top,clock tree,,,,,,,"taps by sixth and landing-buffer column: ingress leaves near their registers; 1,774 hold buffers at the tree, 177 at GRT; routed +36.4 / -1.2 ps; gated leaves up to 125 um, clock pins 75-123 ps at SS in the ECO's list; stopped"
+top_cts_6,ffm_top,clock tree,,,,,,,"as top_cts_5 with clusters of at most 24 sinks and 35 um: widest leaf 158 um; 2,574 + 272 hold buffers; stopped at routing"
+top_cts_7,ffm_top,clock tree,,,,,,,"as top_cts_5 with leaves regrouped by place: no tree taken (dummy loads on the leaves); 1,774 + 158 hold buffers; stopped at routing"
+top_cts_8,ffm_top,clock tree,,,,,,,"clock gates copied by register region (6 gates -> 17): widest leaf 67 um, slice branch 1.1 ps from the registers; 2,140 hold buffers at the tree (port 1,375, scan 140, macro 107, register 518), 284 at GRT; flow of 069e393"
+top_route_3,ffm_top,route,+0.0511,0.000,+0.0018,0,0,,"routed top_cts_8 (ORFS final report); ECO stage: round 1 53 clock buffers, round 2 67 hold buffers, stopped on 2 nets without wires"
+top_signoff_4,ffm_top,sign-off,+0.0590,,-0.0043,0,6638,2093,"signoff run on top_route_3 before its ECO stage (43 min, -j 4): 24 passed; clock slew 46.4 ps TT, port skew 34.6 ps, IR 0.79 %, power 369.0 mW; hold -4.3 ps FF at 3 skid registers, 3 clock-gate SE pins over the slew limit; M4.W.3 tool row"
+flat_final_2,ffm_top+ffm_slice,sign-off,+0.0282,0.000,+0.0026,,,,"flat timing on both final netlists and the top_signoff_4 / slice_signoff_4 SPEFs: PASS"
+clock_tree_1,ffm_top,sign-off,,,,,,,"make check-clock-tree on top_signoff_4 parasitics: FAIL, clk spread 66.8 ps at SS (393.3 to 460.1 ps), target 30 ps"
+eco1_2,ffm_slice,ECO,,,,,,,"make eco1 on slice_signoff_4's database: 195 cells (17 registers) + 21 hold buffers; first sign-off failed routing and DRC (16,634 M2 minimum-area markers: extraction in the session dropped the routing patches) and the bench (sources copied before the bench patches)"

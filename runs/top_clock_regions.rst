@@ -106,3 +106,41 @@ routing patches of the wires that it reads. Both ECO stages (the top's routed-da
 ECO and the functional ECOs) extracted in their own session between rounds, so the
 database that they wrote had lost every patch. They now extract a written copy in a
 session of its own (``flow/common/extract_copy.tcl``) and keep their own wires as routed.
+
+Routing and sign-off of ``top_cts_8``
+-------------------------------------
+
+Global route had no overflow and added 284 hold buffers; detailed route ended clean, and
+the final report gave setup +51.1 ps and hold +1.8 ps. Its ECO stage (with the copy
+extraction) moved port registers into its 15 ps window with 53 clock buffers and added
+67 hold buffers, and then stopped in its last check on two nets without wires, which it
+did not name; it now names them before it stops. The database before the ECO stage
+(``6_final.odb`` of the route, streamed to GDS by ``do-gds``) was signed off as it is
+(``top_signoff_4``, flow of ``069e393``, 43 minutes at ``-j 4``):
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.004294 ns (at least 0), out_ready to u_skid.out_valid$_SDFFE_PP0P_/D; 3 of 8163 endpoints miss
+   fail slew/func/SS: 3 pins over; worst u_landing.u_east.u_gate.u_icg_clone_1/SE 0.3869 ns (at most 0.32)
+   fail rule/M4.W.3: 6638 of 'M4 vertical width may not be an even integer multiple of its minimum width' [tool row]
+   SIGNOFF FAIL ffm_top (not signed off): 24 passed; failed: equiv, slack, clocks; open: drc, electrical
+
+Equiv and clocks failed only on their stale pending rows (removed): equivalence holds at
+all 3,168 macro inputs now that ``synth.v`` is copied before the final stage, and the
+clock-pin slew is 46.4 ps at TT (60 ps) with port-register skew 34.6 ps (47.15 ps), both
+before any routed-database ECO. Setup is +59.0 ps at SS, the static drop 0.79 % and the
+unit's power 369.0 mW. The three slews are the test enable pins of the copied gates and
+of the east landing buffer's gate, which kept the scan_en branch of the gate's first
+place up to 200 um away; repair does not buffer scan_en, which the constraints hold at
+0. The flow now takes each gate's test enable from its own registers' branch.
+
+Own checks on this database: scan shift through all nine chains PASS (chains 0 to 7 of
+2,013 to 2,018 flops through the four slices, chain 8 of 160), flat timing PASS (setup
++28.2 ps, hold +2.6 ps), SLVT 3.7 %, channels 9.96 um, and the register-tree spread
+FAIL at 66.8 ps (393.3 to 460.1 ps at SS; the ingress groups sit 12 ps ahead on purpose,
+and the one register below the east landing buffer is the latest).
+
+A rebuild from the tree with the test-enable change, as a check of the complete flow,
+added 1,765 hold buffers at global route against 284 here, at 705 endpoints
+(``u_landing.u_west.write_data`` among the worst). We have not found why; it was still
+running when this record was written.

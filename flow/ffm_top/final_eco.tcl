@@ -563,15 +563,19 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
 }
 global_connect
-set unrouted 0
+set unrouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {[$net getWire] eq "NULL"} {
-    incr unrouted
+    lappend unrouted $net
   }
 }
-if {$unrouted > 0} {
-  utl::error FLW 988 "ECO: $unrouted nets left unrouted"
+if {[llength $unrouted]} {
+  foreach net $unrouted {
+    set pins [lmap iterm [$net getITerms] { format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    utl::warn FLW 995 "ECO: net [$net getName] has no wire: [join $pins {, }]"
+  }
+  utl::error FLW 988 "ECO: [llength $unrouted] nets left unrouted"
 }
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -12,15 +12,19 @@ four 64x256 macros, dispatcher, merger, registers and clock crossings).
 
 ![Routed top: four slices (R0, MY, MX, R180) around the spine, landing-buffer macros at its ends, top logic between them](doc/images/ffm_top_routed.png)
 
-**Status: not signed off.** The slice reads SIGNOFF PASS (slice_signoff_4, 28 checks,
-commit `4828bc3`). The top was rebuilt with a dense M7 grid, its own clock trunk and
-scan chains in clock-leaf order. Its full `signoff run` on the routed database before
-its ECO stage (top_signoff_3, commit `4828bc3`) passes 23 checks, among them setup
-+33.9 ps and hold +2.5 ps at every corner, port-register skew 39.5 ps, static IR drop
-0.87 % and LVS. What is open stands in `signoff/pending`: 33 data pins over the slew
-limit, clock slew 85.2 ps at TT on the ingress taps, 32 slice scan inputs that the
-top's scan reorder rewires (so equiv fails), and the DRC tool row. The routed-database
-ECO stage, which should fix the slews, ran out of time, so `make top` ends in it.
+**Status: not signed off.** The slice reads SIGNOFF PASS (slice_signoff_4, 28 checks),
+and `make signoff` from a clean checkout (release_run_1, commit `5cd0352`) rebuilt it
+byte for byte and passed it again (29 checks). The top was rebuilt from its clock tree
+with tap regions cut at the landing-buffer macros and clock gates copied by region
+(top_cts_8, flow of commit `069e393`). Its full `signoff run` on the routed database
+before the routed-database ECO stage (top_signoff_4) passes 24 checks: setup +59.0 ps,
+clock-pin slew 46.4 ps at TT, port-register skew 34.6 ps, static IR drop 0.79 %,
+equivalence, LVS, routing and gate-level runs. It misses hold by 4.3 ps at FF at three
+result skid registers behind `out_ready`, and the slew limit at three clock-gate test
+enable pins, and the DRC row of the tool stays. The ECO stage that should mend those
+stopped on two nets without wires, and the flow fix for the test enables is being
+rebuilt. Revision B: ECO 1 is applied to the slice; ECO 2 has not been run on the new
+top. What is open stands in `signoff/pending`.
 
 RTL freeze: commit `7d5c243`. After it, an RTL change needs a reason from a report,
 a review finding or a failing test. Since then the top's RTL chains `scan_in[7:0]`
@@ -29,76 +33,86 @@ the slices' scan inputs tied low in the RTL but driven by the chains in the netl
 
 ## Targets and measured results
 
-Figures come from commit `9d36bbb` (RTL as frozen at `7d5c243`) and the runs named in
-`runs/runs.csv` (records in `runs/*.rst`, sign-off figures in `runs/signoff.csv`).
-Timing is with extracted parasitics, 5 % OCV and the specification's uncertainty, at
-SS 0.63 V 100 C (setup) and FF (hold) unless named. Paths through the
-landing-buffer macros rest on their typical-only view (10 % derate) and are estimates.
+Figures come from the runs named in `runs/runs.csv` (records in `runs/*.rst`,
+sign-off figures in `runs/signoff.csv`): the slice from commit `897610a` (its database
+is unchanged since, and the clean rebuild of `5cd0352` is identical), the top from the
+flow of commit `069e393` with the routed database before its ECO stage. Timing is with
+extracted parasitics, 5 % OCV and the specification's uncertainty, at SS 0.63 V 100 C
+(setup) and FF (hold) unless named. Paths through the landing-buffer macros rest on
+their typical-only view (10 % derate) and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 0.943 ns, no negative slack, both modes, every corner | setup +43.7 ps SS, hold +5.2 ps FF, shift setup +5.7 ns | slice_signoff_4 |
-| core clock, top | as above | setup +33.9 ps SS, hold +2.5 ps (routed, before the ECO stage) | top_signoff_3 |
-| port-register skew | within 47.15 ps of the mean arrival | slice 35.5 ps (slice_signoff_4); top 48.8 ps SS, 8 of 580 port registers over | slice_signoff_3, top_signoff_2 |
-| clock-pin slew at TT | 60 ps | slice 27.1 ps (slice_signoff_4); top 61.2 ps, 10 of 2,508 pins over | slice_signoff_3, top_signoff_2 |
-| static IR drop | slice 1.0 %, top 2.0 % | slice 0.46 % (slice_signoff_4); top 0.87 % worst rail (top_signoff_3; 11.0 % in top_signoff_2) | slice_signoff_4, top_signoff_3 |
-| flat timing across the levels | no negative slack | setup +40.3 ps SS, hold -25.8 ps FF at 6 top registers, none inside a slice | `make check-flat-timing` (flat_final_1) |
-| power | no limit | slice 80.1 mW on its workload (slice_signoff_4); unit 368.3 mW with four slices (estimate: the macros have typical-only views) | slice_signoff_3, top_signoff_2 |
+| core clock, top | as above | setup +59.0 ps SS; hold -4.3 ps FF at 3 endpoints (out_ready to the result skid) | top_signoff_4 |
+| port-register skew | within 47.15 ps of the mean arrival | slice 35.5 ps, top 34.6 ps | slice_signoff_4, top_signoff_4 |
+| clock-pin slew at TT | 60 ps | slice 27.1 ps, top 46.4 ps (before any routed-database ECO) | slice_signoff_4, top_signoff_4 |
+| top register tree | within 30 ps at SS (own target) | 66.8 ps over 2,348 registers (was 106 ps) | `make check-clock-tree` (clock_tree_1) |
+| data slew | 320 ps | slice met; top 3 clock-gate SE pins over, worst 386.9 ps | top_signoff_4 |
+| static IR drop | slice 1.0 %, top 2.0 % | slice 0.46 %, top 0.79 % worst rail (11.0 % in top_signoff_2) | slice_signoff_4, top_signoff_4 |
+| flat timing across the levels | no negative slack | setup +28.2 ps SS, hold +2.6 ps FF | `make check-flat-timing` (flat_final_2) |
+| power | no limit | slice 80.1 mW on its workload; unit 369.0 mW with four slices (estimate: the macros have typical-only views) | slice_signoff_4, top_signoff_4 |
 | throughput, unit | 1.0 cycle per beat at most | 1.000000 (100 requests x 64 candidates, in_ready never fell) | top bench, +test=workload |
 | throughput, slice | 31 cycles per candidate at most | 28.878 (15th to 64th result; 31 in steady state) | slice bench, +test=workload |
-| slice size | about 22,000 cells, at most 44,000 | 22,838 at the first synthesis, LANES = 4; 29,436 placed cells routed | slice_synth_1, slice_signoff_3 |
-| top size | about 12,000 cells, at most 24,000 | 8,239 after synthesis; 7,857 logic cells in signoff's count, 17,138 placed cells routed | top_signoff_2 |
-| outlines | slice 2:1 at 46 % | slice die 201.96 x 100.98 um, placed at 46.15 %; top die 423.92 x 263.96 um | `make check-utilization` |
+| slice size | about 22,000 cells, at most 44,000 | 22,948 at synthesis, LANES = 4 | slice_signoff_4 |
+| top size | about 12,000 cells, at most 24,000 | 8,239 after synthesis; 13,802 placed standard cells routed | top_signoff_4 |
+| outlines | slice 2:1 at 46 % | slice die 201.96 x 100.98 um (20,394 um2), placed at 46.15 %; top die 423.92 x 263.96 um (111,898 um2) | `make check-utilization` |
 | M6 reserved in the slice | a third of the tracks | 33.5 % in six bands between strap pairs | `make slice-check` |
 | channels between slices | at most 12 um | 9.96 um | `make check-channels` |
-| SLVT share | at most 35 % | slice 20.1 %, top 2.7 % (routed) | `make check-slvt-slice check-slvt-top` |
-| scan | full scan, slice 8 chains, top 9 | shift simulation passes through every chain of the routed netlists: slice 8 x 430-431 flops, top chains 0-7 of 2,018-2,019 flops through all four slices, chain 8 of 160 hclk flops | `make check-scan-slice check-scan-top` |
+| SLVT share | at most 35 % | slice 20.1 %, top 3.7 % (routed) | `make check-slvt-slice check-slvt-top` |
+| scan | full scan, slice 8 chains, top 9 | shift simulation passes through every chain of the routed netlists: slice 8 x 430-431 flops, top chains 0-7 of 2,013 to 2,018 flops through all four slices, chain 8 of 160 hclk flops | `make check-scan-slice check-scan-top` |
 | coverage | 90 % lines and branches | 100 % and 100 % at both levels | `signoff --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | slice 30/30 and 18/20, top 27/30 and 20/20 | `signoff --only mutants` |
+| ECO 1 bound | at most 1 % of 22,838 cells added or moved (228) | see revision B below | ffm_slice_eco1 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the reference model and its
 generated cases, the full-size RTL of both levels (frozen), both self-checking
 benches with coverage and mutants, constraints by mode (`func`, `shift`), synthesis,
-scan insertion and stitching, floorplans, power grids, placement, clock trees and
-routing to GDS at both levels, the routed-database ECO stage of the top, and the own
-checks in the table. At the top, the full run passes LVS, routing, grid, placement,
-macros, crossings, structure, constraints, exceptions, power, gate-level runs, bench,
-coverage and mutants. `signoff --early` passes on the placed slice and on the top's
-synthesized netlist. `make signoff` rebuilds both levels and runs both sign-offs and
-the own checks; it has not yet run end to end as one command: its steps (`make slice`,
-the top's stages, both `signoff run`s, the own checks) were run one by one for the
-figures here.
+scan insertion, stitching and reordering by clock leaf, floorplans, power grids
+(the top's M7 grid over the slices brought its drop from 11.0 % to 0.79 %),
+placement, clock trees and routing to GDS at both levels, and the own checks in the
+table. `make signoff` ran end to end from a clean checkout at commit `5cd0352`
+(release_run_1, 4 h 38 min at four threads, `runs/release_run_1.rst`): SIGNOFF PASS
+ffm_slice, SIGNOFF FAIL ffm_top, whose routed-database ECO then still extracted in its
+own session and lost the routing patches (fixed since, see below).
 
-Open, each a row in `signoff/pending`:
+Open, each a row in `signoff/pending` unless named otherwise:
 
-- Top hold at one endpoint (-8.4 ps FF, scan_in[2] to a merger register's SI) and
-  -0.8 ps SS at an ingress register. Flat timing at FF misses hold at six top
-  registers, worst -25.8 ps on the same merger register, and at none inside a slice.
-  The ECO's hold repair ran without parasitics on the nets it had rerouted.
-- Top port-register skew (48.8 ps against 47.15) and clock slew (61.2 ps against 60)
-  at the west end of the spine, where the register tree arrives late; ten data pins
-  over the slew limit.
-- Top static IR drop, 7.9 % on VDD and 11.0 % on VSS against 2.0 %: the slices draw
-  their current through the top's M7 straps alone. The grid over the slices is the
-  next floorplan change.
-- Tool limits, each with a stand-in check: the top's equivalence and RTL comparison
-  cannot take the slices' scan inputs as inserted (scan shift simulation through all
-  four slices stands in), and the top's DRC reads the slices' banks without their LEF
-  pins, so the slice grid's pads on them break M4.W.3 (every marker lies on a bank
-  pin: `make check-bank-pin-markers`; the slice's own run of the same GDS passes).
-- The two ECOs, which follow the base sign-off.
-
-The register tree of the top spreads over about 100 ps and the top holds about 5,200
-hold buffers (4,726 after the tree, 294 at global route, 207 in the ECO); a tighter
-tree is open work. The slice's hold margin is thin (+6.8 ps).
+- Top hold at three endpoints (-4.3 ps FF, `out_ready` to the result skid) and slew at
+  three clock-gate test enables (386.9 ps): the gate copies kept the scan_en branch of
+  the gate's first place, which the flow now takes from each copy's own registers. The
+  routed-database ECO stage, which mends the last hold endpoints, stopped on two nets
+  without wires in its last check; it now names them. A rebuild of the top from the
+  tree with both changes is under way.
+- The top's register tree spreads 66.8 ps at SS against the 30 ps target (own check).
+- Hold buffers of the top: 2,140 after the tree and 284 at global route (4,847 and
+  about 5,200 in all before), 64 % of them on the ingress data inputs; by class in
+  `runs/top_clock_regions.rst`.
+- The top's DRC reads the slices' banks without their LEF pins, so the slice grid's
+  pads on them break M4.W.3 (a `tool:` row; every marker lies on a bank pin:
+  `make check-bank-pin-markers`; the slice's own run of the same GDS passes).
+- Revision B: ECO 2 has not been applied to the new top, so its sign-off, the
+  hand-off views of revision B and release 1.0 are open.
 
 The mutants that survive change nothing that the specification lets a port show:
 the order FIFO's pointer wrap bit and the merger's skid-room term (candidates go
 to slices strictly in rotation), the handshake copy's load enable (zero-delay
 simulation cannot show a torn capture), and a lane's product valid flag without
 reset (the stages before it clear it during any reset of two cycles or more).
+
+## Revision B
+
+Revision B carries two functional ECOs on the frozen revision A databases, specified
+in *Ruapehu-FFM interface*, section Revision B: ECO 1 (tag bit 4 of a request field
+marks it absent, slice) and ECO 2 (one candidate slot per slice held for a new
+request's first candidate, top). `make eco1` and `make eco2` apply the patches in
+`eco/` to a copy of the sources, resynthesize, copy the changed cones into the routed
+base, place them beside their logic with every other cell locked, route the touched
+nets, repair hold and slew on extracted parasitics and write fill and GDS again.
+Each has its own sign-off configuration (`signoff/ffm_slice_eco1.toml`,
+`signoff/ffm_top_eco2.toml`).
 
 ## Building
 
@@ -111,7 +125,9 @@ project's sign-off.
 |---|---|
 | `make slice`, `make slice-place`, `make slice-cts`, ... | the slice's flow and its views (LEF, Liberty a corner per session, GDS, netlist, SPEF, SDC) under `build/ffm_slice` |
 | `make top`, `make top-place`, `make top-cts`, ... | the top's flow on the slice's views under `build/ffm_top`, with the ECO on the routed database in its final stage |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at both levels, then the own checks on the final databases; hours |
+| `make eco1`, `make eco2` | revision B: ECO 1 on the routed slice, ECO 2 on the routed top with the ECO 1 slice, under `build/eco` |
+| `make signoff` | both levels of both revisions from a clean checkout to GDS, `signoff run` at each, then the own checks on the final databases; about six hours at four threads |
+| `make handoff REVISION=A` (or `B`) | hand-off views of each level: GDS, LEF, Liberty and SPEF at each corner, netlist, stand-alone SDC for each mode |
 | `make checks` | the own checks: four-state reset check, lane bench, model tests, scan shift, flat timing, SLVT, utilization, channels |
 | `make ci` | what CI runs (`.ci/run`): function checks of both levels, the slice through placement with its floorplan check, and `signoff --early` at both levels |
 | `signoff run signoff/ffm_slice.toml` | the full sign-off of a level (from the project root) |
