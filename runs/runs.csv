@@ -41,3 +41,5 @@ top_signoff_4,ffm_top,sign-off,+0.0590,,-0.0043,0,6638,2093,"signoff run on top_
 flat_final_2,ffm_top+ffm_slice,sign-off,+0.0282,0.000,+0.0026,,,,"flat timing on both final netlists and the top_signoff_4 / slice_signoff_4 SPEFs: PASS"
 clock_tree_1,ffm_top,sign-off,,,,,,,"make check-clock-tree on top_signoff_4 parasitics: FAIL, clk spread 66.8 ps at SS (393.3 to 460.1 ps), target 30 ps"
 eco1_2,ffm_slice,ECO,,,,,,,"make eco1 on slice_signoff_4's database: 195 cells (17 registers) + 21 hold buffers; first sign-off failed routing and DRC (16,634 M2 minimum-area markers: extraction in the session dropped the routing patches) and the bench (sources copied before the bench patches)"
+eco1_3,ffm_slice,ECO,+0.0438,,+0.0057,,0,,"make eco1 with the copy extraction and the revision B bench: 195 cells (17 registers) + 18 + 3 hold buffers in three routed rounds; abstract equal to the base's; scan chains 432-433 flops"
+eco1_signoff_1,ffm_slice,sign-off,+0.0429,,+0.0056,0,0,3846,"SIGNOFF PASS ffm_slice_eco1 (29 passed, 13.8 min at -j 4): 216 cells added, 0 moved (bound 228); frozen ports, pins, outline, placement, clock tree unchanged; equiv proved at 3,460 registers; mutants 30/30, 20/20"

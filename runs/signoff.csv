@@ -19,13 +19,13 @@ ffm_slice_eco1,die_area_um2,20393.9
 ffm_slice_eco1,eco_cells_added_or_moved,216
 ffm_slice_eco1,excepted_endpoints,0
 ffm_slice_eco1,exceptions,1
-ffm_slice_eco1,hold_slack_ns,0.005593
+ffm_slice_eco1,hold_slack_ns,0.005594
 ffm_slice_eco1,period_ns,0.943
-ffm_slice_eco1,power_mw,80.1512
-ffm_slice_eco1,setup_slack_ns,0.042798
+ffm_slice_eco1,power_mw,80.1513
+ffm_slice_eco1,setup_slack_ns,0.042868
 ffm_slice_eco1,synth_cells,23168
 ffm_slice_eco1,timed_endpoints,18958
-ffm_slice_eco1,wire_length_um,238278
+ffm_slice_eco1,wire_length_um,238283
 ffm_top,bench_cycles_per_beat,1
 ffm_top,bench_workload_end_ns,49155.8
 ffm_top,bench_workload_start_ns,73.554

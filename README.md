@@ -23,8 +23,9 @@ equivalence, LVS, routing and gate-level runs. It misses hold by 4.3 ps at FF at
 result skid registers behind `out_ready`, and the slew limit at three clock-gate test
 enable pins, and the DRC row of the tool stays. The ECO stage that should mend those
 stopped on two nets without wires, and the flow fix for the test enables is being
-rebuilt. Revision B: ECO 1 is applied to the slice; ECO 2 has not been run on the new
-top. What is open stands in `signoff/pending`.
+rebuilt. Revision B: the slice with ECO 1 reads SIGNOFF PASS (eco1_signoff_1, 216 cells
+added against the bound of 228); ECO 2 has not been run on the new top. What is open
+stands in `signoff/pending`.
 
 RTL freeze: commit `7d5c243`. After it, an RTL change needs a reason from a report,
 a review finding or a failing test. Since then the top's RTL chains `scan_in[7:0]`
@@ -63,7 +64,7 @@ their typical-only view (10 % derate) and are estimates.
 | scan | full scan, slice 8 chains, top 9 | shift simulation passes through every chain of the routed netlists: slice 8 x 430-431 flops, top chains 0-7 of 2,013 to 2,018 flops through all four slices, chain 8 of 160 hclk flops | `make check-scan-slice check-scan-top` |
 | coverage | 90 % lines and branches | 100 % and 100 % at both levels | `signoff --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | slice 30/30 and 18/20, top 27/30 and 20/20 | `signoff --only mutants` |
-| ECO 1 bound | at most 1 % of 22,838 cells added or moved (228) | see revision B below | ffm_slice_eco1 |
+| ECO 1 bound | at most 1 % of 22,838 cells added or moved (228) | 216 added, none moved | eco1_signoff_1 |
 
 ## What is closed and what is open
 
@@ -113,6 +114,13 @@ base, place them beside their logic with every other cell locked, route the touc
 nets, repair hold and slew on extracted parasitics and write fill and GDS again.
 Each has its own sign-off configuration (`signoff/ffm_slice_eco1.toml`,
 `signoff/ffm_top_eco2.toml`).
+
+| revision B item | bound | measured | run |
+|---|---|---|---|
+| ECO 1, slice | SIGNOFF PASS | SIGNOFF PASS ffm_slice_eco1, 29 checks: setup +42.9 ps SS, hold +5.6 ps FF, port skew 35.9 ps, clock slew 32.0 ps, IR 0.46 %, 80.2 mW; equivalence to the resynthesized RTL proved at all 3,460 registers; mutants 30/30 and 20/20 on the revision B bench | eco1_signoff_1 |
+| ECO 1 cells | at most 1 % of 22,838 (228) added or moved | 216 added (195 of the patch with 17 registers, 21 hold buffers), none moved; outline, pins, placement and clock tree unchanged | eco1_signoff_1 |
+| ECO 1 scan | chains within one flop | 8 chains of 432 and 433 flops, shift simulation PASS | `make signoff-checks-b` (scan only) |
+| ECO 2, top | SIGNOFF PASS, at most 82 cells | not run on the new top | open |
 
 ## Building
 
