@@ -43,3 +43,4 @@ clock_tree_1,ffm_top,sign-off,,,,,,,"make check-clock-tree on top_signoff_4 para
 eco1_2,ffm_slice,ECO,,,,,,,"make eco1 on slice_signoff_4's database: 195 cells (17 registers) + 21 hold buffers; first sign-off failed routing and DRC (16,634 M2 minimum-area markers: extraction in the session dropped the routing patches) and the bench (sources copied before the bench patches)"
 eco1_3,ffm_slice,ECO,+0.0438,,+0.0057,,0,,"make eco1 with the copy extraction and the revision B bench: 195 cells (17 registers) + 18 + 3 hold buffers in three routed rounds; abstract equal to the base's; scan chains 432-433 flops"
 eco1_signoff_1,ffm_slice,sign-off,+0.0429,,+0.0056,0,0,3846,"SIGNOFF PASS ffm_slice_eco1 (29 passed, 13.8 min at -j 4): 216 cells added, 0 moved (bound 228); frozen ports, pins, outline, placement, clock tree unchanged; equiv proved at 3,460 registers; mutants 30/30, 20/20"
+top_cts_9,ffm_top,route,,,,,,,"as top_cts_8 with each gate copy's SE on its registers' scan_en branch: 2,140 hold buffers at the tree, 1,765 at GRT (705 endpoints), then GRT-0232 congestion; change taken back"

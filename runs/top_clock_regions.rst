@@ -140,7 +140,9 @@ Own checks on this database: scan shift through all nine chains PASS (chains 0 t
 FAIL at 66.8 ps (393.3 to 460.1 ps at SS; the ingress groups sit 12 ps ahead on purpose,
 and the one register below the east landing buffer is the latest).
 
-A rebuild from the tree with the test-enable change, as a check of the complete flow,
-added 1,765 hold buffers at global route against 284 here, at 705 endpoints
-(``u_landing.u_west.write_data`` among the worst). We have not found why; it was still
-running when this record was written.
+A rebuild from the tree with each gate's test enable taken from its own registers'
+scan_en branch (``top_cts_9``) added 1,765 hold buffers at global route against 284
+here, at 705 endpoints (``u_landing.u_west.write_data`` among the worst), and global
+route then stopped on congestion (GRT-0232). The tree stage itself gave the same 2,140
+hold buffers as ``top_cts_8``. We have not found why the test-enable nets change hold at
+global route, so the change is taken back and the flow is that of ``top_cts_8``.

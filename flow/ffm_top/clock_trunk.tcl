@@ -187,7 +187,6 @@ foreach iterm $gates {
           [$copy findITerm $name] connect [$pin getNet]
         }
       }
-
       set gated [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_clone_$index]
       $gated setSigType CLOCK
       [$copy findITerm GCLK] connect $gated
@@ -199,15 +198,6 @@ foreach iterm $gates {
     lassign [trunk_centre $loads] x y
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
-
-    # The test enable comes from the scan_en branch of the gate's own registers. The
-    # branch of the gate's first place lay up to 200 um away and broke the slew limit at
-    # SE, where repair does not reach, since the constraints hold scan_en constant.
-    set test_enable [[[lindex $loads 0] getInst] findITerm SE]
-    if {$test_enable ne "NULL" && [$test_enable getNet] ne "NULL"} {
-      [$copy findITerm SE] disconnect
-      [$copy findITerm SE] connect [$test_enable getNet]
-    }
     set side [expr {$x < $centre_x ? "west" : "east"}]
     set clock [$copy findITerm CLK]
     if {[$clock getNet] ne "NULL"} {

@@ -22,8 +22,8 @@ clock-pin slew 46.4 ps at TT, port-register skew 34.6 ps, static IR drop 0.79 %,
 equivalence, LVS, routing and gate-level runs. It misses hold by 4.3 ps at FF at three
 result skid registers behind `out_ready`, and the slew limit at three clock-gate test
 enable pins, and the DRC row of the tool stays. The ECO stage that should mend those
-stopped on two nets without wires, and the flow fix for the test enables is being
-rebuilt. Revision B: the slice with ECO 1 reads SIGNOFF PASS (eco1_signoff_1, 216 cells
+stopped on two nets without wires, so `make top` ends there; a first fix for the test
+enables made global route fail and was taken back. Revision B: the slice with ECO 1 reads SIGNOFF PASS (eco1_signoff_1, 216 cells
 added against the bound of 228); ECO 2 has not been run on the new top. What is open
 stands in `signoff/pending`.
 
@@ -83,10 +83,12 @@ Open, each a row in `signoff/pending` unless named otherwise:
 
 - Top hold at three endpoints (-4.3 ps FF, `out_ready` to the result skid) and slew at
   three clock-gate test enables (386.9 ps): the gate copies kept the scan_en branch of
-  the gate's first place, which the flow now takes from each copy's own registers. The
+  the gate's first place. Taking it from each copy's own registers instead (top_cts_9)
+  raised hold repair at global route from 284 to 1,765 buffers and global route failed
+  on congestion, so that change was taken back; its cause is open. The
   routed-database ECO stage, which mends the last hold endpoints, stopped on two nets
-  without wires in its last check; it now names them. A rebuild of the top from the
-  tree with both changes is under way.
+  without wires in its last check, so `make top` does not finish; the stage now names
+  those nets.
 - The top's register tree spreads 66.8 ps at SS against the 30 ps target (own check).
 - Hold buffers of the top: 2,140 after the tree and 284 at global route (4,847 and
   about 5,200 in all before), 64 % of them on the ingress data inputs; by class in
