@@ -132,7 +132,7 @@ before any routed-database ECO. Setup is +59.0 ps at SS, the static drop 0.79 % 
 unit's power 369.0 mW. The three slews are the test enable pins of the copied gates and
 of the east landing buffer's gate, which kept the scan_en branch of the gate's first
 place up to 200 um away; repair does not buffer scan_en, which the constraints hold at
-0. The flow now takes each gate's test enable from its own registers' branch.
+0. Taking each gate's test enable from its own registers' branch was tried next (below).
 
 Own checks on this database: scan shift through all nine chains PASS (chains 0 to 7 of
 2,013 to 2,018 flops through the four slices, chain 8 of 160), flat timing PASS (setup
