@@ -44,3 +44,4 @@ eco1_2,ffm_slice,ECO,,,,,,,"make eco1 on slice_signoff_4's database: 195 cells (
 eco1_3,ffm_slice,ECO,+0.0438,,+0.0057,,0,,"make eco1 with the copy extraction and the revision B bench: 195 cells (17 registers) + 18 + 3 hold buffers in three routed rounds; abstract equal to the base's; scan chains 432-433 flops"
 eco1_signoff_1,ffm_slice,sign-off,+0.0429,,+0.0056,0,0,3846,"SIGNOFF PASS ffm_slice_eco1 (29 passed, 13.8 min at -j 4): 216 cells added, 0 moved (bound 228); frozen ports, pins, outline, placement, clock tree unchanged; equiv proved at 3,460 registers; mutants 30/30, 20/20"
 top_cts_9,ffm_top,route,,,,,,,"as top_cts_8 with each gate copy's SE on its registers' scan_en branch: 2,140 hold buffers at the tree, 1,765 at GRT (705 endpoints), then GRT-0232 congestion; change taken back"
+top_eco_3,ffm_top,ECO,,,+0.0094,,,,"final stage again on top_cts_8 with the nets named: 53 clock and 67 hold buffers, hold +9.4 ps FF in its own extraction; stopped on net6428 and net6429, the scan_en branch split by repair_design buffers load_slew6438 and wire6439 and not routed again"

@@ -146,3 +146,21 @@ here, at 705 endpoints (``u_landing.u_west.write_data`` among the worst), and gl
 route then stopped on congestion (GRT-0232). The tree stage itself gave the same 2,140
 hold buffers as ``top_cts_8``. We have not found why the test-enable nets change hold at
 global route, so the change is taken back and the flow is that of ``top_cts_8``.
+
+The ECO stage's unrouted nets
+-----------------------------
+
+Run again on ``top_cts_8`` with the nets named (``top_eco_3``), the stage ended as
+before, and the two nets are the scan_en branch of the landing buffer's gates and
+registers, cut by a slew buffer (``load_slew6438``) and a wire buffer (``wire6439``)
+that repair_design put on it for the gates' SE slews:
+
+.. code-block:: text
+
+   [WARNING FLW-0995] ECO: net net6428 has no wire: u_landing.u_east.u_gate.u_icg_clone_4/SE, ... load_slew6438/Y
+   [WARNING FLW-0995] ECO: net net6429 has no wire: load_slew6438/A, u_landing.u_west.write_data\[94\]$_DFF_P_/SE, ... wire6439/Y
+   [ERROR FLW-0988] ECO: 2 nets left unrouted
+
+The stage routes again only the nets that it records as touched, and the nets that
+repair_design makes when it splits a net are not among them. The next step is to add
+every net without a wire to the nets routed again in each round.

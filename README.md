@@ -87,8 +87,9 @@ Open, each a row in `signoff/pending` unless named otherwise:
   raised hold repair at global route from 284 to 1,765 buffers and global route failed
   on congestion, so that change was taken back; its cause is open. The
   routed-database ECO stage, which mends the last hold endpoints, stopped on two nets
-  without wires in its last check, so `make top` does not finish; the stage now names
-  those nets.
+  without wires in its last check, so `make top` does not finish: they are the
+  scan_en branch that its own repair_design split with two buffers, which its list of
+  nets to route again leaves out (top_eco_3).
 - The top's register tree spreads 66.8 ps at SS against the 30 ps target (own check).
 - Hold buffers of the top: 2,140 after the tree and 284 at global route (4,847 and
   about 5,200 in all before), 64 % of them on the ingress data inputs; by class in
