@@ -63,8 +63,8 @@ ECO2_SYNTH_INPUTS = $(ECO2_VERILOG_FILES) $(wildcard constraints/ffm_top/*.sdc) 
 	$(ECO2_SLICE_LEF) $(ECO2_SLICE_SLOW_LIB) $(ECO2_SLICE_FAST_LIB)
 ECO1_CONE_INPUTS = flow/eco/export.tcl flow/eco/cone_patch.py $(ECO1_MACRO_LIBERTY)
 ECO2_CONE_INPUTS = flow/eco/export.tcl flow/eco/cone_patch.py $(ECO2_MACRO_LIBERTY)
-ECO1_APPLY_INPUTS = flow/eco/apply.tcl flow/common/extract_copy.tcl flow/ffm_slice/config.mk constraints/ffm_slice/func.sdc
-ECO2_APPLY_INPUTS = flow/eco/apply.tcl flow/common/extract_copy.tcl flow/ffm_top/config.mk constraints/ffm_top/func.sdc \
+ECO1_APPLY_INPUTS = flow/eco/apply.tcl flow/common/extract_copy.tcl flow/common/route_wireless.tcl flow/ffm_slice/config.mk constraints/ffm_slice/func.sdc
+ECO2_APPLY_INPUTS = flow/eco/apply.tcl flow/common/extract_copy.tcl flow/common/route_wireless.tcl flow/ffm_top/config.mk constraints/ffm_top/func.sdc \
 	$(ECO2_SLICE_LEF) $(ECO2_SLICE_SLOW_LIB) $(ECO2_SLICE_FAST_LIB)
 ECO1_FINAL_INPUTS = flow/ffm_slice/config.mk flow/ffm_slice/final_timing.tcl
 ECO2_FINAL_INPUTS = flow/ffm_top/config.mk flow/ffm_top/final_timing.tcl $(ECO2_SLICE_GDS)

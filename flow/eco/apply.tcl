@@ -3,6 +3,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/common/extract_copy.tcl
+source flow/common/route_wireless.tcl
 load_design eco_base.odb eco_base.sdc
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -213,6 +214,7 @@ proc eco_reroute {changed round} {
     }
     incr rerouted
   }
+  eco_mark_for_route [eco_wireless_nets]
   global_route -end_incremental
 
   set report $::env(REPORTS_DIR)/eco_drc_$round.rpt
@@ -333,7 +335,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   eco_summary "round $round"
 }
 
-# Fill, then nothing may be left unrouted
+# Nets still without a wire get one more pass of both routers, then fill, and then
+# nothing may be left unrouted.
+set wireless [eco_wireless_nets]
+if {[llength $wireless]} {
+  utl::warn FLW 983 "ECO: [llength $wireless] nets without a wire after the rounds; routing them"
+  global_route -start_incremental
+  eco_mark_for_route $wireless
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_last.rpt -verbose 1
+}
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
 }

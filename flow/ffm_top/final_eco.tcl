@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/common/extract_copy.tcl
+source flow/common/route_wireless.tcl
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
 
@@ -521,6 +522,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       incr rerouted
     }
   }
+  set wireless [eco_wireless_nets]
+  eco_mark_for_route $wireless
   global_route -end_incremental
 
   set report $::env(REPORTS_DIR)/6_eco_drc_$round.rpt
@@ -542,8 +545,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   read_sdc $::env(TOP_SDC)
 
-  utl::info FLW 986 [format "ECO round %d: %d clock buffers, %d drivers upsized, %d buffers from repair_design, %d hold buffers, %d cells added and %d resized in all; %d cells beside them, %d nets routed again" \
-    $round [expr {$tree ? $::eco_clock_buffers : 0}] $upsized $design_buffers $hold_buffers $added $resized $neighbours $rerouted]
+  utl::info FLW 986 [format "ECO round %d: %d clock buffers, %d drivers upsized, %d buffers from repair_design, %d hold buffers, %d cells added and %d resized in all; %d cells beside them, %d nets routed again, %d nets without a wire before routing" \
+    $round [expr {$tree ? $::eco_clock_buffers : 0}] $upsized $design_buffers $hold_buffers $added $resized $neighbours $rerouted [llength $wireless]]
   eco_summary "round $round"
 }
 
@@ -559,18 +562,21 @@ if {!$edited} {
   return
 }
 
+# Nets still without a wire get one more pass of both routers before the fill.
+set unrouted [eco_wireless_nets]
+if {[llength $unrouted]} {
+  utl::warn FLW 996 "ECO: [llength $unrouted] nets without a wire after the rounds; routing them"
+  global_route -start_incremental
+  eco_mark_for_route $unrouted
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_last.rpt -verbose 1
+}
+
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
 }
 global_connect
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted $net
-  }
-}
+set unrouted [eco_wireless_nets]
 if {[llength $unrouted]} {
   foreach net $unrouted {
     set pins [lmap iterm [$net getITerms] { format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]

@@ -46,7 +46,7 @@ TOP_CTS_INPUTS = flow/ffm_top/config.mk flow/ffm_top/clock_trunk.tcl flow/ffm_to
 	flow/ffm_top/port_clock.tcl flow/common/scan_reorder.tcl $(TOP_SLICE_VIEWS)/clock_insertion.txt \
 	flow/common/scan_enable_free.tcl flow/common/scan_enable_low.tcl $(wildcard constraints/ffm_top/*.sdc)
 TOP_ROUTE_INPUTS = flow/ffm_top/config.mk
-TOP_FINAL_INPUTS = flow/ffm_top/config.mk flow/ffm_top/final_timing.tcl flow/ffm_top/final_eco.tcl flow/common/extract_copy.tcl $(TOP_SLICE_GDS)
+TOP_FINAL_INPUTS = flow/ffm_top/config.mk flow/ffm_top/final_timing.tcl flow/ffm_top/final_eco.tcl flow/common/extract_copy.tcl flow/common/route_wireless.tcl $(TOP_SLICE_GDS)
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when the hash changes.
 define top_stamp
