@@ -252,6 +252,58 @@ proc eco_upsize_drivers {} {
   return [list $upsized $skipped]
 }
 
+# Sinks that a round of sizing and repair_design left over the slew limit are split off
+# behind a buffer halfway between the driver and their centre. repair_design judges a net
+# on its Steiner estimate, which misses the detour of a long scan_en branch, so it leaves
+# such a net as it is even when its driver is already the strongest buffer.
+set ::eco_split_index 0
+proc eco_split_slow_sinks {} {
+  set groups [dict create]
+  foreach check [eco_limit_checks -max_slew -violators] {
+    lassign $check kind name limit value
+    set pin [get_pins -quiet $name]
+    if {$kind ne "slew" || $pin eq "" || [get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set driver [eco_driver $net]
+    if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+    dict lappend groups [$net getName] $iterm
+  }
+  set block [ord::get_db_block]
+  set master [$::db findMaster BUFx4f_ASAP7_75t_R]
+  dict for {name iterms} $groups {
+    set net [$block findNet $name]
+    lassign [eco_centre [eco_driver $net]] x y
+    set sx 0
+    set sy 0
+    foreach iterm [lsort -unique $iterms] {
+      lassign [eco_centre [$iterm getInst]] ix iy
+      incr sx $ix
+      incr sy $iy
+    }
+    set count [llength [lsort -unique $iterms]]
+    set x [expr {($x + $sx / $count) / 2}]
+    set y [expr {($y + $sy / $count) / 2}]
+    while {[$block findInst slew_eco_$::eco_split_index] ne "NULL" || [$block findNet slewnet_eco_$::eco_split_index] ne "NULL"} {
+      incr ::eco_split_index
+    }
+    set buffer [odb::dbInst_create $block $master slew_eco_$::eco_split_index]
+    set output [odb::dbNet_create $block slewnet_eco_$::eco_split_index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm [lsort -unique $iterms] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    utl::info FLW 997 [format "ECO: %d sinks of %s over the slew limit moved behind %s" $count $name [$buffer getName]]
+  }
+  return [dict size $groups]
+}
+
 # Slew and capacitance violations over all corners, and the worst hold slack (ps)
 proc eco_violations {} {
   list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
@@ -426,6 +478,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
 
+  set split 0
+  if {$round > 1 && $slews > 0} {
+    set split [eco_split_slow_sinks]
+  }
   lassign [eco_upsize_drivers] upsized unresizable
   set design_buffers 0
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
@@ -545,8 +601,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   read_sdc $::env(TOP_SDC)
 
-  utl::info FLW 986 [format "ECO round %d: %d clock buffers, %d drivers upsized, %d buffers from repair_design, %d hold buffers, %d cells added and %d resized in all; %d cells beside them, %d nets routed again, %d nets without a wire before routing" \
-    $round [expr {$tree ? $::eco_clock_buffers : 0}] $upsized $design_buffers $hold_buffers $added $resized $neighbours $rerouted [llength $wireless]]
+  utl::info FLW 986 [format "ECO round %d: %d clock buffers, %d nets split for slew, %d drivers upsized, %d buffers from repair_design, %d hold buffers, %d cells added and %d resized in all; %d cells beside them, %d nets routed again, %d nets without a wire before routing" \
+    $round [expr {$tree ? $::eco_clock_buffers : 0}] $split $upsized $design_buffers $hold_buffers $added $resized $neighbours $rerouted [llength $wireless]]
   eco_summary "round $round"
 }
 
