@@ -45,3 +45,11 @@ eco1_3,ffm_slice,ECO,+0.0438,,+0.0057,,0,,"make eco1 with the copy extraction an
 eco1_signoff_1,ffm_slice,sign-off,+0.0429,,+0.0056,0,0,3846,"SIGNOFF PASS ffm_slice_eco1 (29 passed, 13.8 min at -j 4): 216 cells added, 0 moved (bound 228); frozen ports, pins, outline, placement, clock tree unchanged; equiv proved at 3,460 registers; mutants 30/30, 20/20"
 top_cts_9,ffm_top,route,,,,,,,"as top_cts_8 with each gate copy's SE on its registers' scan_en branch: 2,140 hold buffers at the tree, 1,765 at GRT (705 endpoints), then GRT-0232 congestion; change taken back"
 top_eco_3,ffm_top,ECO,,,+0.0094,,,,"final stage again on top_cts_8 with the nets named: 53 clock and 67 hold buffers, hold +9.4 ps FF in its own extraction; stopped on net6428 and net6429, the scan_en branch split by repair_design buffers load_slew6438 and wire6439 and not routed again"
+slice_signoff_5,ffm_slice,sign-off,+0.0437,,+0.0052,0,0,3822,"SIGNOFF PASS ffm_slice (28 passed) on the slice rebuilt from an empty cache: every figure equal to slice_signoff_4"
+top_eco_4,ffm_top,ECO,+0.0380,,+0.0081,,,,"final stage of flow 56aea73 on the rebuilt top_route_3: 53 clock + 65 hold buffers; the two nets without wires (lost to trial swaps in a round that changed nothing) routed by the last pass; 2 test-enable pins 364 ps; database not used (script edited while running, fill placed twice)"
+top_eco_5,ffm_top,ECO,+0.0318,,+0.0083,,,,"final stage of flow da64cbb: 72 + 65 cells added, 6 resized, test-enable sinks split behind slew_eco_0; 0 slew violations, hold +8.3 ps FF in its own extraction"
+top_signoff_5,ffm_top,sign-off,+0.0317,,+0.0083,0,6638,2105,"SIGNOFF OPEN ffm_top (28 passed; only the M4.W.3 tool row open) on top_eco_5, flow da64cbb: port skew 20.6 ps, clock slew 46.4 ps TT, IR 0.80 %, 369.1 mW, mutants 90 % and 100 %"
+eco1_4,ffm_slice,ECO,+0.0409,,+0.0021,,0,,"make eco1 with the wireless-net pass (flow 56aea73): 195 patch cells (17 registers) + 16 + 4 repair cells in two routed rounds; abstract equal to the base's"
+eco1_signoff_2,ffm_slice,sign-off,+0.0409,,+0.0021,0,0,3846,"SIGNOFF PASS ffm_slice_eco1 (29 passed) on eco1_4: 215 cells added (bound 228), port skew 37.4 ps, clock slew 38.3 ps, IR 0.46 %, mutants 30/30 and 19/20"
+eco2_trial_1,ffm_top,ECO,,,,,,,"make eco2 on the top_eco_4 database (trial): cone patch 56 cells (1 register), 44 gates removed, 11 clock-gate copies matched (after the cone-patch fix); stopped in its first detailed route on DRT-1231 (no access point at u_landing.u_west.write_data[179] SI)"
+handoff_A_1,ffm_top+ffm_slice,hand-off,,,,,,,"make handoff REVISION=A on slice_signoff_5 and top_eco_5 databases: every read-back check passed"

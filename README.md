@@ -12,20 +12,17 @@ four 64x256 macros, dispatcher, merger, registers and clock crossings).
 
 ![Routed top: four slices (R0, MY, MX, R180) around the spine, landing-buffer macros at its ends, top logic between them](doc/images/ffm_top_routed.png)
 
-**Status: not signed off.** The slice reads SIGNOFF PASS (slice_signoff_4, 28 checks),
-and `make signoff` from a clean checkout (release_run_1, commit `5cd0352`) rebuilt it
-byte for byte and passed it again (29 checks). The top was rebuilt from its clock tree
-with tap regions cut at the landing-buffer macros and clock gates copied by region
-(top_cts_8, flow of commit `069e393`). Its full `signoff run` on the routed database
-before the routed-database ECO stage (top_signoff_4) passes 24 checks: setup +59.0 ps,
-clock-pin slew 46.4 ps at TT, port-register skew 34.6 ps, static IR drop 0.79 %,
-equivalence, LVS, routing and gate-level runs. It misses hold by 4.3 ps at FF at three
-result skid registers behind `out_ready`, and the slew limit at three clock-gate test
-enable pins, and the DRC row of the tool stays. The ECO stage that should mend those
-stopped on two nets without wires, so `make top` ends there; a first fix for the test
-enables made global route fail and was taken back. Revision B: the slice with ECO 1 reads SIGNOFF PASS (eco1_signoff_1, 216 cells
-added against the bound of 228); ECO 2 has not been run on the new top. What is open
-stands in `signoff/pending`.
+**Status: not signed off.** Figures below come from a rebuild from an empty cache at
+commits `56aea73` (slice, ECO 1) and `da64cbb` (the top's ECO stage). The slice reads
+SIGNOFF PASS (slice_signoff_5, 28 checks, identical to slice_signoff_4). The top reads
+SIGNOFF OPEN with 28 checks passed (top_signoff_5): setup +31.7 ps SS, hold +8.3 ps FF,
+port-register skew 20.6 ps, clock-pin slew 46.4 ps TT, no slew violation, IR 0.80 %,
+equivalence, LVS and routing pass; only the `tool:` DRC row M4.W.3 stays open. The
+routed-database ECO stage now completes (`runs/top_eco_stage.rst`). Revision B: ECO 1
+reads SIGNOFF PASS (eco1_signoff_2, 215 cells against 228). ECO 2 found its patch on
+the new top (56 cells, 1 register) but stopped in its first detailed route on a pin
+without an access point (eco2_trial_1), so it is open. A clean `make signoff` of both
+revisions and release 1.0 are open. What is open stands in `signoff/pending`.
 
 RTL freeze: commit `7d5c243`. After it, an RTL change needs a reason from a report,
 a review finding or a failing test. Since then the top's RTL chains `scan_in[7:0]`
@@ -45,11 +42,11 @@ their typical-only view (10 % derate) and are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 0.943 ns, no negative slack, both modes, every corner | setup +43.7 ps SS, hold +5.2 ps FF, shift setup +5.7 ns | slice_signoff_4 |
-| core clock, top | as above | setup +59.0 ps SS; hold -4.3 ps FF at 3 endpoints (out_ready to the result skid) | top_signoff_4 |
-| port-register skew | within 47.15 ps of the mean arrival | slice 35.5 ps, top 34.6 ps | slice_signoff_4, top_signoff_4 |
-| clock-pin slew at TT | 60 ps | slice 27.1 ps, top 46.4 ps (before any routed-database ECO) | slice_signoff_4, top_signoff_4 |
+| core clock, top | as above | setup +31.7 ps SS, hold +8.3 ps FF | top_signoff_5 |
+| port-register skew | within 47.15 ps of the mean arrival | slice 35.5 ps, top 20.6 ps | slice_signoff_4, top_signoff_5 |
+| clock-pin slew at TT | 60 ps | slice 27.1 ps, top 46.4 ps | slice_signoff_4, top_signoff_5 |
 | top register tree | within 30 ps at SS (own target) | 66.8 ps over 2,348 registers (was 106 ps) | `make check-clock-tree` (clock_tree_1) |
-| data slew | 320 ps | slice met; top 3 clock-gate SE pins over, worst 386.9 ps | top_signoff_4 |
+| data slew | 320 ps | met at both levels | slice_signoff_4, top_signoff_5 |
 | static IR drop | slice 1.0 %, top 2.0 % | slice 0.46 %, top 0.79 % worst rail (11.0 % in top_signoff_2) | slice_signoff_4, top_signoff_4 |
 | flat timing across the levels | no negative slack | setup +28.2 ps SS, hold +2.6 ps FF | `make check-flat-timing` (flat_final_2) |
 | power | no limit | slice 80.1 mW on its workload; unit 369.0 mW with four slices (estimate: the macros have typical-only views) | slice_signoff_4, top_signoff_4 |
@@ -81,15 +78,10 @@ own session and lost the routing patches (fixed since, see below).
 
 Open, each a row in `signoff/pending` unless named otherwise:
 
-- Top hold at three endpoints (-4.3 ps FF, `out_ready` to the result skid) and slew at
-  three clock-gate test enables (386.9 ps): the gate copies kept the scan_en branch of
-  the gate's first place. Taking it from each copy's own registers instead (top_cts_9)
-  raised hold repair at global route from 284 to 1,765 buffers and global route failed
-  on congestion, so that change was taken back; its cause is open. The
-  routed-database ECO stage, which mends the last hold endpoints, stopped on two nets
-  without wires in its last check, so `make top` does not finish: they are the
-  scan_en branch that its own repair_design split with two buffers, which its list of
-  nets to route again leaves out (top_eco_3).
+- Own checks on top_signoff_5: flat timing PASS (setup +2.3 ps SS, hold +8.1 ps FF),
+  scan shift PASS (9 chains), SLVT 3.7 %, channels 9.96 um, bank-pin markers PASS; the
+  register-tree spread FAILs at 62.8 ps against 30 ps. Rows of the table that name
+  top_signoff_4 were not updated.
 - The top's register tree spreads 66.8 ps at SS against the 30 ps target (own check).
 - Hold buffers of the top: 2,140 after the tree and 284 at global route (4,847 and
   about 5,200 in all before), 64 % of them on the ingress data inputs; by class in
@@ -97,8 +89,9 @@ Open, each a row in `signoff/pending` unless named otherwise:
 - The top's DRC reads the slices' banks without their LEF pins, so the slice grid's
   pads on them break M4.W.3 (a `tool:` row; every marker lies on a bank pin:
   `make check-bank-pin-markers`; the slice's own run of the same GDS passes).
-- Revision B: ECO 2 has not been applied to the new top, so its sign-off, the
-  hand-off views of revision B and release 1.0 are open.
+- Revision B: ECO 2 stops on DRT-1231 (eco2_trial_1), so its sign-off, the hand-off
+  views of revision B and release 1.0 are open. `make handoff REVISION=A` passed
+  every read-back check (handoff_A_1).
 
 The mutants that survive change nothing that the specification lets a port show:
 the order FIFO's pointer wrap bit and the merger's skid-room term (candidates go
@@ -120,10 +113,10 @@ Each has its own sign-off configuration (`signoff/ffm_slice_eco1.toml`,
 
 | revision B item | bound | measured | run |
 |---|---|---|---|
-| ECO 1, slice | SIGNOFF PASS | SIGNOFF PASS ffm_slice_eco1, 29 checks: setup +42.9 ps SS, hold +5.6 ps FF, port skew 35.9 ps, clock slew 32.0 ps, IR 0.46 %, 80.2 mW; equivalence to the resynthesized RTL proved at all 3,460 registers; mutants 30/30 and 20/20 on the revision B bench | eco1_signoff_1 |
-| ECO 1 cells | at most 1 % of 22,838 (228) added or moved | 216 added (195 of the patch with 17 registers, 21 hold buffers), none moved; outline, pins, placement and clock tree unchanged | eco1_signoff_1 |
+| ECO 1, slice | SIGNOFF PASS | SIGNOFF PASS ffm_slice_eco1 (eco1_signoff_2), 29 checks: setup +40.9 ps SS, hold +2.1 ps FF, port skew 37.4 ps, clock slew 38.3 ps, IR 0.46 %, 80.2 mW; equivalence to the resynthesized RTL proved at all 3,460 registers; mutants 30/30 and 20/20 on the revision B bench | eco1_signoff_1 |
+| ECO 1 cells | at most 1 % of 22,838 (228) added or moved | 215 added (195 of the patch with 17 registers, 20 repair cells), none moved; outline, pins, placement and clock tree unchanged | eco1_signoff_2 |
 | ECO 1 scan | chains within one flop | 8 chains of 432 and 433 flops, shift simulation PASS | `make signoff-checks-b` (scan only) |
-| ECO 2, top | SIGNOFF PASS, at most 82 cells | not run on the new top | open |
+| ECO 2, top | SIGNOFF PASS, at most 82 cells | patch of 56 cells found; the stage stopped on DRT-1231 in its first route (trial on an unused base) | eco2_trial_1, open |
 
 ## Building
 
