@@ -19,20 +19,42 @@ all: top
 
 .PHONY: signoff signoff-build signoff-slice signoff-top signoff-checks signoff-checks-b
 
-# Both revisions: A (the base) and B (ECO 1 in the slice, ECO 2 at the top on the ECO 1 slice)
-signoff: signoff-build
-	@failed=; \
-	signoff run signoff/ffm_slice.toml -j $(NUM_CORES) || failed="$$failed ffm_slice"; \
-	signoff run signoff/ffm_top.toml -j $(NUM_CORES) || failed="$$failed ffm_top"; \
-	signoff run signoff/ffm_slice_eco1.toml -j $(NUM_CORES) || failed="$$failed ffm_slice_eco1"; \
-	signoff run signoff/ffm_top_eco2.toml -j $(NUM_CORES) || failed="$$failed ffm_top_eco2"; \
+# Both revisions: A (the base) and B (ECO 1 in the slice, ECO 2 at the top on the ECO 1 slice).
+# The builds run in order (slice, then top and ECO 1 side by side, then ECO 2), and each
+# level's signoff run starts in the background as soon as its database is written, so that
+# it overlaps the next build. The own checks run last, when no build is left to run.
+SIGNOFF_LOGS := build/logs/signoff
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.rc; failed=; \
+	start_run() { \
+	  ( signoff run signoff/$$1.toml -j $(NUM_CORES) >$(SIGNOFF_LOGS)/$$1.log 2>&1; \
+	    echo $$? >$(SIGNOFF_LOGS)/$$1.rc ) & \
+	  echo "make signoff: $$(date +%H:%M) signoff run $$1 started (log $(SIGNOFF_LOGS)/$$1.log)"; \
+	}; \
+	step() { echo "make signoff: $$(date +%H:%M) $$1"; }; \
+	step "building the slice"; \
+	if $(MAKE) --no-print-directory slice; then start_run ffm_slice; else failed="$$failed slice-build"; fi; \
+	step "building the top and ECO 1"; \
+	$(MAKE) --no-print-directory -k -j2 top eco1 || failed="$$failed top-eco1-build"; \
+	if [ -f $(TOP_BUILD)/final.odb ]; then start_run ffm_top; fi; \
+	if [ -f $(ECO1_BUILD)/final.odb ]; then start_run ffm_slice_eco1; fi; \
+	step "building ECO 2"; \
+	if $(MAKE) --no-print-directory eco2; then start_run ffm_top_eco2; else failed="$$failed eco2-build"; fi; \
+	wait; \
+	for name in ffm_slice ffm_top ffm_slice_eco1 ffm_top_eco2; do \
+	  if [ ! -f $(SIGNOFF_LOGS)/$$name.rc ]; then failed="$$failed $$name(not-run)"; continue; fi; \
+	  grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/$$name.log | tail -1; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$name.rc)" = 0 ] || failed="$$failed $$name"; \
+	done; \
+	step "own checks"; \
 	$(MAKE) --no-print-directory -k checks check-bank-pin-markers $(SIGNOFF_CHECKS) || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory -k signoff-checks-b || failed="$$failed own-checks-b"; \
+	step "done"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "make signoff: both revisions and the own checks ran; verdicts above"
 
-# Both levels to GDS, the slice's views first. The top and ECO 1 both start from the slice
-# and run side by side; ECO 2 needs both.
+# Both levels of both revisions to GDS, without the signoff runs
 signoff-build:
 	$(MAKE) --no-print-directory slice
 	$(MAKE) --no-print-directory -j2 top eco1

@@ -130,7 +130,7 @@ project's sign-off.
 | `make slice`, `make slice-place`, `make slice-cts`, ... | the slice's flow and its views (LEF, Liberty a corner per session, GDS, netlist, SPEF, SDC) under `build/ffm_slice` |
 | `make top`, `make top-place`, `make top-cts`, ... | the top's flow on the slice's views under `build/ffm_top`, with the ECO on the routed database in its final stage |
 | `make eco1`, `make eco2` | revision B: ECO 1 on the routed slice, ECO 2 on the routed top with the ECO 1 slice, under `build/eco` |
-| `make signoff` | both levels of both revisions from a clean checkout to GDS, `signoff run` at each, then the own checks on the final databases; about six hours at four threads |
+| `make signoff` | both levels of both revisions from a clean checkout to GDS, `signoff run` at each, then the own checks on the final databases; each level's signoff run overlaps the next build; about five hours at four threads |
 | `make handoff REVISION=A` (or `B`) | hand-off views of each level: GDS, LEF, Liberty and SPEF at each corner, netlist, stand-alone SDC for each mode |
 | `make checks` | the own checks: four-state reset check, lane bench, model tests, scan shift, flat timing, SLVT, utilization, channels |
 | `make ci` | what CI runs (`.ci/run`): function checks of both levels, the slice through placement with its floorplan check, and `signoff --early` at both levels |
