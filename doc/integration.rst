@@ -10,11 +10,11 @@ stream rules are specified in *Ruapehu-FFM interface*, and the floorplan and
 budgets are derived in *Ruapehu-FFM design plan*.
 
 The block is not signed off yet. The slice passes its full sign-off (run
-slice_signoff_4). The top's full run on its routed database before the last ECO
-stage (top_signoff_4) misses hold by 4.3 ps at three endpoints and the slew limit at
-three clock-gate test-enable pins, and its misses are listed in ``signoff/pending``.
-Its static IR drop (0.79 %) and clock figures now pass. Every top figure that can
-still change is kept in one table, in section Figures of the current routed top.
+slice_signoff_5). The top's full run on its final routed database (top_signoff_5)
+passes every check but DRC, where the only open row is a fault of the sign-off
+command's deck with the slices' banks, listed in ``signoff/pending``. Every top figure
+that can still change is kept in one table, in section Figures of the current routed
+top.
 
 Every figure below names the run or the file that it comes from. Runs are listed
 in ``runs/runs.csv``.
@@ -226,8 +226,8 @@ The top's clock tree sets each slice's ``clk`` pin early by the slice's own
 insertion delay, so the slices' registers sit level with the top's own. The
 slice's figures are the mean clock arrival at its registers from its ``clk`` pin,
 written by the slice's view scripts with one corner loaded per session
-(``build/ffm_slice/results/clock_insertion.txt``, run slice_route_2, the database
-that slice_signoff_3 signed off):
+(``build/ffm_slice/results/clock_insertion.txt``, the database that slice_signoff_5
+signed off):
 
 ======  =========
 corner  ``clk``
@@ -257,15 +257,13 @@ feed points down to the cells, the top's grid may drop 2.0 % of the 0.63 V suppl
 above M8 belongs to the chip. A chip grid with sparser M8 straps, or with other
 offsets, leaves these figures without a basis.
 
-The slice's grid drops 0.46 % (slice_signoff_3). The top's grid misses its share
-on the current routed top, because the slices draw their current only through the
-top's M7 straps. Its figure is in section Figures of the current routed top and
-will change with the grid that is being reworked.
+The slice's grid drops 0.46 % (slice_signoff_5), and the top's 0.80 % on its worst
+rail (VSS, top_signoff_5), each within its share.
 
 The planning figures are 1.2 mW for each of the 64 slice banks and 3.5 mW for each
 of the four landing-buffer macros, 90.8 mW in all for the macros. The logic's power
-comes from the activity of the sustained workload. The slice draws 80.2 mW
-(slice_signoff_3). The block's estimate is in section Figures of the current
+comes from the activity of the sustained workload. The slice draws 80.1 mW
+(slice_signoff_5). The block's estimate is in section Figures of the current
 routed top.
 
 
@@ -325,24 +323,26 @@ buffer) have typical views only, and no layout. So the following are estimates:
 Figures of the current routed top
 =================================
 
-These figures come from the routed top of run top_cts_8 before its ECO stage, as
-judged by top_signoff_4 (flow of commit ``069e393``). The top will be routed again
-with the test-enable change of its clock gates, so they may move by a few
-picoseconds. The insertion delays are the signoff command's mean clock arrival at
-the top's own registers from each clock pin; the hand-off's timing-view script
-(``scripts/handoff_timing_model.tcl``, one corner a session) writes the same measure
-to ``build/handoff/A/ffm_top/ffm_top_clock_insertion.txt`` when ``make handoff`` runs.
+These figures come from the final routed top, after its ECO stage (run top_eco_5),
+as judged by top_signoff_5 (flow of commit ``da64cbb``). The insertion delays are the
+signoff command's mean clock arrival at the top's port registers from each clock pin.
+The hand-off's timing-view script (``scripts/handoff_timing_model.tcl``, one corner a
+session) writes the mean over all of the top's own registers to
+``build/handoff/<revision>/ffm_top/ffm_top_clock_insertion.txt``, which for revision A
+(run handoff_A_1) reads 0.379 / 0.302 / 0.256 ns for ``clk`` and 0.169 / 0.130 /
+0.108 ns for ``hclk`` at SS / TT / FF.
 
 ============================================  ===================================  ===============
 figure                                        value                                source
 ============================================  ===================================  ===============
-insertion delay of ``clk``, SS / TT / FF      0.413 / 0.320 / 0.268 ns             top_signoff_4
-insertion delay of ``hclk``, SS / TT / FF     0.197 / 0.146 / 0.118 ns             top_signoff_4
-port-register skew of ``clk`` at SS           34.6 ps (limit 47.15 ps)             top_signoff_4
+insertion delay of ``clk``, SS / TT / FF      0.417 / 0.323 / 0.270 ns             top_signoff_5
+insertion delay of ``hclk``, SS / TT / FF     0.198 / 0.147 / 0.119 ns             top_signoff_5
+port-register skew of ``clk``, worst corner   20.6 ps at FF (limit 47.15 ps)       top_signoff_5
 M7 supply straps                              0.544 um wide, each rail every       final database
                                               2.7 um over the slices
-static IR drop of the top's grid              0.79 % worst rail (limit 2.0 %)      top_signoff_4
-power of the block (estimate)                 369.0 mW                             top_signoff_4
+static IR drop of the top's grid              0.69 % VDD, 0.80 % VSS               top_signoff_5
+                                              (limit 2.0 %)
+power of the block (estimate)                 369.1 mW on the workload at TT       top_signoff_5
 ============================================  ===================================  ===============
 
 
@@ -391,10 +391,8 @@ It is written only after these checks pass:
   The SDC must hold standard commands and object queries only, with no
   ``source``, no variable and no procedure of another tool.
 
-``make handoff`` has not run in the build tree yet. Its scripts and checks were
-run on the current revision A databases (``build/ffm_slice/final.odb`` and
-``build/ffm_top/final.odb``) in a separate folder, where every check passed.
-Revision B waits for its ECO databases.
+``make handoff REVISION=A`` ran on the final revision A databases in the build tree
+and passed every check (run handoff_A_1).
 
 
 What the chip must guarantee

@@ -13,6 +13,28 @@ source $::env(FASTROUTE_TCL)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# The tree's root nets carry the clock tree's non-default spacing, which the routed base meets
+# only as the foundry spacing beside the rail pins (156 such markers in a fresh router session
+# on the top). Left on, each incremental route reworks those nets across the die and stops on
+# a pin without an access point far from the patch (DRT-1231). The rule is lifted from the
+# nets whose wires stay, given back to a net before it is routed again, and restored on all of
+# them before the database is written.
+set ::kept_rules [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    dict set ::kept_rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+
+proc eco_restore_rule {net} {
+  set name [$net getName]
+  if {[dict exists $::kept_rules $name]} {
+    $net setNonDefaultRule [dict get $::kept_rules $name]
+  }
+}
 # A small hold margin, so that the repair stays on the paths that the patch made: with 10 ps it
 # also lengthened the base's own paths at 6 to 10 ps of hold slack.
 set hold_margin 2.0
@@ -212,6 +234,7 @@ proc eco_reroute {changed round} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    eco_restore_rule $net
     incr rerouted
   }
   eco_mark_for_route [eco_wireless_nets]
@@ -340,6 +363,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
 set wireless [eco_wireless_nets]
 if {[llength $wireless]} {
   utl::warn FLW 983 "ECO: [llength $wireless] nets without a wire after the rounds; routing them"
+  foreach net $wireless {
+    eco_restore_rule $net
+  }
   global_route -start_incremental
   eco_mark_for_route $wireless
   global_route -end_incremental
@@ -348,6 +374,13 @@ if {[llength $wireless]} {
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
 }
+dict for {name rule} $::kept_rules {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+}
+utl::info FLW 984 "ECO: non-default rules of [dict size $::kept_rules] tree nets restored"
 global_connect
 set unrouted 0
 foreach net [$block getNets] {
