@@ -12,17 +12,17 @@ four 64x256 macros, dispatcher, merger, registers and clock crossings).
 
 ![Routed top: four slices (R0, MY, MX, R180) around the spine, landing-buffer macros at its ends, top logic between them](doc/images/ffm_top_routed.png)
 
-**Status: not signed off.** Figures below come from a rebuild from an empty cache at
-commits `56aea73` (slice, ECO 1) and `da64cbb` (the top's ECO stage). The slice reads
-SIGNOFF PASS (slice_signoff_5, 28 checks, identical to slice_signoff_4). The top reads
-SIGNOFF OPEN with 28 checks passed (top_signoff_5): setup +31.7 ps SS, hold +8.3 ps FF,
-port-register skew 20.6 ps, clock-pin slew 46.4 ps TT, no slew violation, IR 0.80 %,
-equivalence, LVS and routing pass; only the `tool:` DRC row M4.W.3 stays open. The
-routed-database ECO stage now completes (`runs/top_eco_stage.rst`). Revision B: ECO 1
-reads SIGNOFF PASS (eco1_signoff_2, 215 cells against 228). ECO 2 found its patch on
-the new top (56 cells, 1 register) but stopped in its first detailed route on a pin
-without an access point (eco2_trial_1), so it is open. A clean `make signoff` of both
-revisions and release 1.0 are open. What is open stands in `signoff/pending`.
+**Status: not signed off.** `make signoff` ran end to end from a clean clone of commit
+`3bd2f24` (release_run_2, 4 h 26 min at four threads) and rebuilt the slice and the top
+byte-identical to the build tree. Revision A: the slice reads SIGNOFF PASS (29 checks)
+and the top SIGNOFF OPEN with 29 checks passed, setup +31.7 ps SS, hold +8.3 ps FF,
+port-register skew 20.6 ps, clock-pin slew 46.4 ps TT, IR 0.80 %; its only open row is
+the `tool:` DRC row M4.W.3. Revision B: ECO 1 reads SIGNOFF PASS (30 checks). ECO 2
+stopped in that run on a pin without an access point (DRT-1231), because a fresh router
+session reworked the tree's non-default spacing across the die; the ECO stage now lifts
+that rule from the wires it keeps (commit `78b59ef`), and its trial on the final top
+routes clean, but ECO 2's build and sign-off from make, the revision B hand-off and
+release 1.0 are open. What is open stands in `signoff/pending`.
 
 RTL freeze: commit `7d5c243`. After it, an RTL change needs a reason from a report,
 a review finding or a failing test. Since then the top's RTL chains `scan_in[7:0]`
@@ -32,36 +32,36 @@ the slices' scan inputs tied low in the RTL but driven by the chains in the netl
 ## Targets and measured results
 
 Figures come from the runs named in `runs/runs.csv` (records in `runs/*.rst`,
-sign-off figures in `runs/signoff.csv`): the slice from commit `897610a` (its database
-is unchanged since, and the clean rebuild of `5cd0352` is identical), the top from the
-flow of commit `069e393` with the routed database before its ECO stage. Timing is with
+sign-off figures in `runs/signoff.csv`): both levels from the clean `make signoff` of commit
+`3bd2f24` (release_run_2), whose databases are byte-identical to those of
+slice_signoff_5 and top_signoff_5. Timing is with
 extracted parasitics, 5 % OCV and the specification's uncertainty, at SS 0.63 V 100 C
 (setup) and FF (hold) unless named. Paths through the landing-buffer macros rest on
 their typical-only view (10 % derate) and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 0.943 ns, no negative slack, both modes, every corner | setup +43.7 ps SS, hold +5.2 ps FF, shift setup +5.7 ns | slice_signoff_4 |
-| core clock, top | as above | setup +31.7 ps SS, hold +8.3 ps FF | top_signoff_5 |
-| port-register skew | within 47.15 ps of the mean arrival | slice 35.5 ps, top 20.6 ps | slice_signoff_4, top_signoff_5 |
-| clock-pin slew at TT | 60 ps | slice 27.1 ps, top 46.4 ps | slice_signoff_4, top_signoff_5 |
-| top register tree | within 30 ps at SS (own target) | 66.8 ps over 2,348 registers (was 106 ps) | `make check-clock-tree` (clock_tree_1) |
-| data slew | 320 ps | met at both levels | slice_signoff_4, top_signoff_5 |
-| static IR drop | slice 1.0 %, top 2.0 % | slice 0.46 %, top 0.79 % worst rail (11.0 % in top_signoff_2) | slice_signoff_4, top_signoff_4 |
-| flat timing across the levels | no negative slack | setup +28.2 ps SS, hold +2.6 ps FF | `make check-flat-timing` (flat_final_2) |
-| power | no limit | slice 80.1 mW on its workload; unit 369.0 mW with four slices (estimate: the macros have typical-only views) | slice_signoff_4, top_signoff_4 |
+| core clock, slice | 0.943 ns, no negative slack, both modes, every corner | setup +43.7 ps SS, hold +5.2 ps FF, shift setup +5.7 ns | release_run_2 |
+| core clock, top | as above | setup +31.7 ps SS, hold +8.3 ps FF | release_run_2 |
+| port-register skew | within 47.15 ps of the mean arrival | slice 35.5 ps, top 20.6 ps | release_run_2 |
+| clock-pin slew at TT | 60 ps | slice 27.1 ps, top 46.4 ps | release_run_2 |
+| top register tree | within 30 ps at SS (own target) | missed: 62.8 ps over 2,348 registers after three attempts (106, 66.8, 62.8 ps) | `make check-clock-tree` (release_run_2) |
+| data slew | 320 ps | met at both levels | release_run_2 |
+| static IR drop | slice 1.0 %, top 2.0 % | slice 0.46 %, top 0.80 % worst rail (11.0 % in top_signoff_2) | release_run_2 |
+| flat timing across the levels | no negative slack | setup +2.3 ps SS, hold +8.1 ps FF | `make check-flat-timing` (release_run_2) |
+| power | no limit | slice 80.1 mW on its workload; unit 369.1 mW with four slices (estimate: the macros have typical-only views) | release_run_2 |
 | throughput, unit | 1.0 cycle per beat at most | 1.000000 (100 requests x 64 candidates, in_ready never fell) | top bench, +test=workload |
 | throughput, slice | 31 cycles per candidate at most | 28.878 (15th to 64th result; 31 in steady state) | slice bench, +test=workload |
-| slice size | about 22,000 cells, at most 44,000 | 22,948 at synthesis, LANES = 4 | slice_signoff_4 |
-| top size | about 12,000 cells, at most 24,000 | 8,239 after synthesis; 13,802 placed standard cells routed | top_signoff_4 |
+| slice size | about 22,000 cells, at most 44,000 | 22,948 at synthesis, LANES = 4 | release_run_2 |
+| top size | about 12,000 cells, at most 24,000 | 8,239 after synthesis; 13,939 placed standard cells routed | release_run_2 |
 | outlines | slice 2:1 at 46 % | slice die 201.96 x 100.98 um (20,394 um2), placed at 46.15 %; top die 423.92 x 263.96 um (111,898 um2) | `make check-utilization` |
 | M6 reserved in the slice | a third of the tracks | 33.5 % in six bands between strap pairs | `make slice-check` |
 | channels between slices | at most 12 um | 9.96 um | `make check-channels` |
-| SLVT share | at most 35 % | slice 20.1 %, top 3.7 % (routed) | `make check-slvt-slice check-slvt-top` |
+| SLVT share | at most 35 % | slice 21.8 %, top 3.7 % (routed) | `make check-slvt-slice check-slvt-top` (release_run_2) |
 | scan | full scan, slice 8 chains, top 9 | shift simulation passes through every chain of the routed netlists: slice 8 x 430-431 flops, top chains 0-7 of 2,013 to 2,018 flops through all four slices, chain 8 of 160 hclk flops | `make check-scan-slice check-scan-top` |
 | coverage | 90 % lines and branches | 100 % and 100 % at both levels | `signoff --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | slice 30/30 and 18/20, top 27/30 and 20/20 | `signoff --only mutants` |
-| ECO 1 bound | at most 1 % of 22,838 cells added or moved (228) | 216 added, none moved | eco1_signoff_1 |
+| mutants | 26 of 30 and 14 of 20 | slice 30/30 and 18/20, top 27/30 and 20/20 | release_run_2 |
+| ECO 1 bound | at most 1 % of 22,838 cells added or moved (228) | 216 added, none moved | eco1_5 |
 
 ## What is closed and what is open
 
@@ -71,27 +71,26 @@ benches with coverage and mutants, constraints by mode (`func`, `shift`), synthe
 scan insertion, stitching and reordering by clock leaf, floorplans, power grids
 (the top's M7 grid over the slices brought its drop from 11.0 % to 0.79 %),
 placement, clock trees and routing to GDS at both levels, and the own checks in the
-table. `make signoff` ran end to end from a clean checkout at commit `5cd0352`
-(release_run_1, 4 h 38 min at four threads, `runs/release_run_1.rst`): SIGNOFF PASS
-ffm_slice, SIGNOFF FAIL ffm_top, whose routed-database ECO then still extracted in its
-own session and lost the routing patches (fixed since, see below).
+table. `make signoff` ran end to end from a clean checkout at commit `3bd2f24`
+(release_run_2, `runs/release_run_2.rst`) and rebuilt both levels byte-identical to
+the build tree.
 
 Open, each a row in `signoff/pending` unless named otherwise:
 
-- Own checks on top_signoff_5: flat timing PASS (setup +2.3 ps SS, hold +8.1 ps FF),
-  scan shift PASS (9 chains), SLVT 3.7 %, channels 9.96 um, bank-pin markers PASS; the
-  register-tree spread FAILs at 62.8 ps against 30 ps. Rows of the table that name
-  top_signoff_4 were not updated.
-- The top's register tree spreads 66.8 ps at SS against the 30 ps target (own check).
-- Hold buffers of the top: 2,140 after the tree and 284 at global route (4,847 and
-  about 5,200 in all before), 64 % of them on the ingress data inputs; by class in
-  `runs/top_clock_regions.rst`.
+- The top's register tree spreads 62.8 ps at SS against the 30 ps target (own check),
+  after three attempts; port-register skew, hold and setup pass at every corner.
 - The top's DRC reads the slices' banks without their LEF pins, so the slice grid's
   pads on them break M4.W.3 (a `tool:` row; every marker lies on a bank pin:
   `make check-bank-pin-markers`; the slice's own run of the same GDS passes).
-- Revision B: ECO 2 stops on DRT-1231 (eco2_trial_1), so its sign-off, the hand-off
-  views of revision B and release 1.0 are open. `make handoff REVISION=A` passed
-  every read-back check (handoff_A_1).
+- Revision B: ECO 2 stopped on DRT-1231 in release_run_2. The fix (the tree's
+  non-default rule lifted from kept wires, `78b59ef`) routed the patch clean in a
+  trial (eco2_trial_2), but ECO 2 has not yet been built by make and signed off, and
+  ECO 1 was rebuilt with the same stage (eco1_5, 216 cells) after the run that signed
+  it off. The revision B hand-off, its scan shift check at the top and release 1.0
+  are open. `make handoff REVISION=A` passed every read-back check (handoff_A_1).
+- Hold buffers of the top: 2,140 after the tree and 284 at global route (4,847 and
+  about 5,200 in all before), 64 % of them on the ingress data inputs; by class in
+  `runs/top_clock_regions.rst`.
 
 The mutants that survive change nothing that the specification lets a port show:
 the order FIFO's pointer wrap bit and the merger's skid-room term (candidates go
@@ -116,7 +115,7 @@ Each has its own sign-off configuration (`signoff/ffm_slice_eco1.toml`,
 | ECO 1, slice | SIGNOFF PASS | SIGNOFF PASS ffm_slice_eco1 (eco1_signoff_2), 29 checks: setup +40.9 ps SS, hold +2.1 ps FF, port skew 37.4 ps, clock slew 38.3 ps, IR 0.46 %, 80.2 mW; equivalence to the resynthesized RTL proved at all 3,460 registers; mutants 30/30 and 20/20 on the revision B bench | eco1_signoff_1 |
 | ECO 1 cells | at most 1 % of 22,838 (228) added or moved | 215 added (195 of the patch with 17 registers, 20 repair cells), none moved; outline, pins, placement and clock tree unchanged | eco1_signoff_2 |
 | ECO 1 scan | chains within one flop | 8 chains of 432 and 433 flops, shift simulation PASS | `make signoff-checks-b` (scan only) |
-| ECO 2, top | SIGNOFF PASS, at most 82 cells | patch of 56 cells found; the stage stopped on DRT-1231 in its first route (trial on an unused base) | eco2_trial_1, open |
+| ECO 2, top | SIGNOFF PASS, at most 82 cells | patch of 56 cells (1 register), routed clean with no repair round in a trial of the apply stage (setup +31.8 ps SS, hold +8.3 ps FF); not yet built by make nor signed off | eco2_trial_2, open |
 
 ## Building
 
