@@ -10,7 +10,7 @@ our own Tcl hooks. The design has two levels: `ffm_slice` (sixteen 256x32 banks
 and four lanes, hardened and placed four times) and `ffm_top` (landing buffer of
 four 64x256 macros, dispatcher, merger, registers and clock crossings).
 
-![Routed top: four slices (R0, MY, MX, R180) around the spine, landing-buffer macros at its ends, top logic between them](doc/images/ffm_top_routed.png)
+![Routed top (top_eco_5, made by scripts/layout_picture.py): four slices (R0, MY, MX, R180) around the spine, landing-buffer macros at its ends, top logic between them](doc/images/ffm_top_routed.png)
 
 **Status: not signed off.** `make signoff` ran end to end from a clean clone of commit
 `3bd2f24` (release_run_2, 4 h 26 min at four threads) and rebuilt the slice and the top
