@@ -73,6 +73,7 @@ setup SS / hold FF             not reached         +31.8 ps / +8.3 ps
 repair rounds                  not reached         none needed
 =============================  ==================  ==================
 
-ECO 1 was rebuilt with the same stage (eco1_5): 216 cells added against 228, hold
-+3.3 ps at FF. Its signoff run and ECO 2's build and signoff run on it are under way
-at the commit of this record, so their figures are not in it.
+ECO 1 was rebuilt with the same stage (eco1_5) and reads SIGNOFF PASS again
+(eco1_signoff_3): 216 cells added against 228, setup +42.3 ps SS, hold +3.3 ps FF, the
+frozen ports, pins, outline, placement and clock tree unchanged. ECO 2's build by make
+on it was under way at the commit of this record.

@@ -57,3 +57,4 @@ eco2_5,ffm_top,ECO,,,,,,,"make eco2 on the final top (top_eco_5): same patch (56
 release_run_2,ffm_slice+ffm_top,sign-off,+0.0317,,+0.0083,,,,"make signoff from a clean clone of 3bd2f24 (4 h 26 min at four threads): slice and top databases byte-identical to the build tree's; SIGNOFF PASS ffm_slice (29 passed), SIGNOFF OPEN ffm_top (29 passed, only the M4.W.3 tool row open), SIGNOFF PASS ffm_slice_eco1 (30 passed); ECO 2 stopped on DRT-1231, so ffm_top_eco2 did not run; own checks pass but check-clock-tree (62.8 ps)"
 eco2_trial_2,ffm_top,ECO,+0.0318,,+0.0083,,0,,"apply stage of 78b59ef on the final top with the eco1_4 views (scratch folder): tree NDR lifted on kept nets; base markers gone (271 after iteration 0, 0 after iteration 3); patch met hold and slew, no repair round; 73 tree-net rules restored"
 eco1_5,ffm_slice,ECO,+0.0422,,+0.0033,,0,,"make eco1 with the tree-rule handling (78b59ef): 195 patch cells (17 registers) + 19 + 2 repair cells in two routed rounds (216 in all, bound 228); 133 tree-net rules restored; abstract equal to the base's"
+eco1_signoff_3,ffm_slice,sign-off,+0.0423,,+0.0033,0,0,3846,"SIGNOFF PASS ffm_slice_eco1 (29 passed) on eco1_5: 216 cells added (bound 228), frozen ports/pins/outline/placement/clock tree unchanged, port skew 38.2 ps, clock slew 36.1 ps, IR 0.46 %, 80.2 mW, mutants 30/30 and 20/20"

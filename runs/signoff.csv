@@ -13,19 +13,19 @@ ffm_slice,synth_cells,22948
 ffm_slice,timed_endpoints,18873
 ffm_slice,wire_length_um,235890
 ffm_slice_eco1,bench_cycles_per_candidate,28.8776
-ffm_slice_eco1,cell_area_um2,3845.84
+ffm_slice_eco1,cell_area_um2,3845.91
 ffm_slice_eco1,core_area_um2,19744.2
 ffm_slice_eco1,die_area_um2,20393.9
-ffm_slice_eco1,eco_cells_added_or_moved,215
+ffm_slice_eco1,eco_cells_added_or_moved,216
 ffm_slice_eco1,excepted_endpoints,0
 ffm_slice_eco1,exceptions,1
-ffm_slice_eco1,hold_slack_ns,0.002082
+ffm_slice_eco1,hold_slack_ns,0.003289
 ffm_slice_eco1,period_ns,0.943
-ffm_slice_eco1,power_mw,80.1523
-ffm_slice_eco1,setup_slack_ns,0.040893
+ffm_slice_eco1,power_mw,80.1538
+ffm_slice_eco1,setup_slack_ns,0.042314
 ffm_slice_eco1,synth_cells,23168
 ffm_slice_eco1,timed_endpoints,18958
-ffm_slice_eco1,wire_length_um,238320
+ffm_slice_eco1,wire_length_um,238302
 ffm_top,bench_cycles_per_beat,1
 ffm_top,bench_workload_end_ns,49155.8
 ffm_top,bench_workload_start_ns,73.554

@@ -61,7 +61,7 @@ their typical-only view (10 % derate) and are estimates.
 | scan | full scan, slice 8 chains, top 9 | shift simulation passes through every chain of the routed netlists: slice 8 x 430-431 flops, top chains 0-7 of 2,013 to 2,018 flops through all four slices, chain 8 of 160 hclk flops | `make check-scan-slice check-scan-top` |
 | coverage | 90 % lines and branches | 100 % and 100 % at both levels | `signoff --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | slice 30/30 and 18/20, top 27/30 and 20/20 | release_run_2 |
-| ECO 1 bound | at most 1 % of 22,838 cells added or moved (228) | 216 added, none moved | eco1_5 |
+| ECO 1 bound | at most 1 % of 22,838 cells added or moved (228) | 216 added, none moved | eco1_signoff_3 |
 
 ## What is closed and what is open
 
@@ -84,9 +84,9 @@ Open, each a row in `signoff/pending` unless named otherwise:
   `make check-bank-pin-markers`; the slice's own run of the same GDS passes).
 - Revision B: ECO 2 stopped on DRT-1231 in release_run_2. The fix (the tree's
   non-default rule lifted from kept wires, `78b59ef`) routed the patch clean in a
-  trial (eco2_trial_2), but ECO 2 has not yet been built by make and signed off, and
-  ECO 1 was rebuilt with the same stage (eco1_5, 216 cells) after the run that signed
-  it off. The revision B hand-off, its scan shift check at the top and release 1.0
+  trial (eco2_trial_2), but ECO 2 has not yet been built by make and signed off, . ECO 1,
+  rebuilt with the same stage (eco1_5, 216 cells), reads SIGNOFF PASS again
+  (eco1_signoff_3). The revision B hand-off, its scan shift check at the top and release 1.0
   are open. `make handoff REVISION=A` passed every read-back check (handoff_A_1).
 - Hold buffers of the top: 2,140 after the tree and 284 at global route (4,847 and
   about 5,200 in all before), 64 % of them on the ingress data inputs; by class in
@@ -112,8 +112,8 @@ Each has its own sign-off configuration (`signoff/ffm_slice_eco1.toml`,
 
 | revision B item | bound | measured | run |
 |---|---|---|---|
-| ECO 1, slice | SIGNOFF PASS | SIGNOFF PASS ffm_slice_eco1 (eco1_signoff_2), 29 checks: setup +40.9 ps SS, hold +2.1 ps FF, port skew 37.4 ps, clock slew 38.3 ps, IR 0.46 %, 80.2 mW; equivalence to the resynthesized RTL proved at all 3,460 registers; mutants 30/30 and 20/20 on the revision B bench | eco1_signoff_1 |
-| ECO 1 cells | at most 1 % of 22,838 (228) added or moved | 215 added (195 of the patch with 17 registers, 20 repair cells), none moved; outline, pins, placement and clock tree unchanged | eco1_signoff_2 |
+| ECO 1, slice | SIGNOFF PASS | SIGNOFF PASS ffm_slice_eco1 (eco1_signoff_3, on eco1_5), 29 checks: setup +42.3 ps SS, hold +3.3 ps FF, port skew 38.2 ps, clock slew 36.1 ps, IR 0.46 %, 80.2 mW; equivalence to the resynthesized RTL proved; ports, pins, outline, placement and clock tree unchanged; mutants 30/30 and 20/20 on the revision B bench | eco1_signoff_3 |
+| ECO 1 cells | at most 1 % of 22,838 (228) added or moved | 216 added (195 of the patch with 17 registers, 21 repair cells), none moved | eco1_signoff_3 |
 | ECO 1 scan | chains within one flop | 8 chains of 432 and 433 flops, shift simulation PASS | `make signoff-checks-b` (scan only) |
 | ECO 2, top | SIGNOFF PASS, at most 82 cells | patch of 56 cells (1 register), routed clean with no repair round in a trial of the apply stage (setup +31.8 ps SS, hold +8.3 ps FF); not yet built by make nor signed off | eco2_trial_2, open |
 
