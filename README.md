@@ -84,10 +84,10 @@ Open, each a row in `signoff/pending` unless named otherwise:
   `make check-bank-pin-markers`; the slice's own run of the same GDS passes).
 - Revision B: ECO 2 stopped on DRT-1231 in release_run_2. The fix (the tree's
   non-default rule lifted from kept wires, `78b59ef`) routed the patch clean in a
-  trial (eco2_trial_2), but ECO 2 has not yet been built by make and signed off, . ECO 1,
+  trial (eco2_trial_2), but ECO 2 has not yet been built by make and signed off. ECO 1,
   rebuilt with the same stage (eco1_5, 216 cells), reads SIGNOFF PASS again
-  (eco1_signoff_3). The revision B hand-off, its scan shift check at the top and release 1.0
-  are open. `make handoff REVISION=A` passed every read-back check (handoff_A_1).
+  (eco1_signoff_3). The revision B hand-off, its scan shift check at the top and
+  release 1.0 are open. `make handoff REVISION=A` passed every read-back check (handoff_A_1).
 - Hold buffers of the top: 2,140 after the tree and 284 at global route (4,847 and
   about 5,200 in all before), 64 % of them on the ingress data inputs; by class in
   `runs/top_clock_regions.rst`.
