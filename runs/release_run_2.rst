@@ -75,5 +75,6 @@ repair rounds                  not reached         none needed
 
 ECO 1 was rebuilt with the same stage (eco1_5) and reads SIGNOFF PASS again
 (eco1_signoff_3): 216 cells added against 228, setup +42.3 ps SS, hold +3.3 ps FF, the
-frozen ports, pins, outline, placement and clock tree unchanged. ECO 2's build by make
-on it was under way at the commit of this record.
+frozen ports, pins, outline, placement and clock tree unchanged. `make eco2` on it then
+built revision B's top (eco2_6) with the same figures as the trial; its signoff run was
+under way at the commit of this record.

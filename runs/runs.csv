@@ -58,3 +58,4 @@ release_run_2,ffm_slice+ffm_top,sign-off,+0.0317,,+0.0083,,,,"make signoff from 
 eco2_trial_2,ffm_top,ECO,+0.0318,,+0.0083,,0,,"apply stage of 78b59ef on the final top with the eco1_4 views (scratch folder): tree NDR lifted on kept nets; base markers gone (271 after iteration 0, 0 after iteration 3); patch met hold and slew, no repair round; 73 tree-net rules restored"
 eco1_5,ffm_slice,ECO,+0.0422,,+0.0033,,0,,"make eco1 with the tree-rule handling (78b59ef): 195 patch cells (17 registers) + 19 + 2 repair cells in two routed rounds (216 in all, bound 228); 133 tree-net rules restored; abstract equal to the base's"
 eco1_signoff_3,ffm_slice,sign-off,+0.0423,,+0.0033,0,0,3846,"SIGNOFF PASS ffm_slice_eco1 (29 passed) on eco1_5: 216 cells added (bound 228), frozen ports/pins/outline/placement/clock tree unchanged, port skew 38.2 ps, clock slew 36.1 ps, IR 0.46 %, 80.2 mW, mutants 30/30 and 20/20"
+eco2_6,ffm_top,ECO,+0.0318,,+0.0083,,0,,"make eco2 at 78b59ef on the final top (top_eco_5) and the eco1_5 slice: cone patch 56 cells (1 register on an existing clock leaf), 44 gates removed; first route clean after three iterations, hold and slew met on extracted parasitics so no repair round; 73 tree-net rules restored; final.odb and GDS written"

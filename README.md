@@ -82,9 +82,11 @@ Open, each a row in `signoff/pending` unless named otherwise:
 - The top's DRC reads the slices' banks without their LEF pins, so the slice grid's
   pads on them break M4.W.3 (a `tool:` row; every marker lies on a bank pin:
   `make check-bank-pin-markers`; the slice's own run of the same GDS passes).
-- Revision B: ECO 2 stopped on DRT-1231 in release_run_2. The fix (the tree's
-  non-default rule lifted from kept wires, `78b59ef`) routed the patch clean in a
-  trial (eco2_trial_2), but ECO 2 has not yet been built by make and signed off. ECO 1,
+- Revision B: ECO 2 stopped on DRT-1231 in release_run_2. With the fix (the tree's
+  non-default rule lifted from kept wires, `78b59ef`) `make eco2` built revision B's
+  top (eco2_6: 56 cells with one register, setup +31.8 ps SS, hold +8.3 ps FF on the
+  stage's own extraction), but its signoff run had not finished at this commit, so
+  revision B's top is not signed off. ECO 1,
   rebuilt with the same stage (eco1_5, 216 cells), reads SIGNOFF PASS again
   (eco1_signoff_3). The revision B hand-off, its scan shift check at the top and
   release 1.0 are open. `make handoff REVISION=A` passed every read-back check (handoff_A_1).
@@ -115,7 +117,7 @@ Each has its own sign-off configuration (`signoff/ffm_slice_eco1.toml`,
 | ECO 1, slice | SIGNOFF PASS | SIGNOFF PASS ffm_slice_eco1 (eco1_signoff_3, on eco1_5), 29 checks: setup +42.3 ps SS, hold +3.3 ps FF, port skew 38.2 ps, clock slew 36.1 ps, IR 0.46 %, 80.2 mW; equivalence to the resynthesized RTL proved; ports, pins, outline, placement and clock tree unchanged; mutants 30/30 and 20/20 on the revision B bench | eco1_signoff_3 |
 | ECO 1 cells | at most 1 % of 22,838 (228) added or moved | 216 added (195 of the patch with 17 registers, 21 repair cells), none moved | eco1_signoff_3 |
 | ECO 1 scan | chains within one flop | 8 chains of 432 and 433 flops, shift simulation PASS | `make signoff-checks-b` (scan only) |
-| ECO 2, top | SIGNOFF PASS, at most 82 cells | patch of 56 cells (1 register), routed clean with no repair round in a trial of the apply stage (setup +31.8 ps SS, hold +8.3 ps FF); not yet built by make nor signed off | eco2_trial_2, open |
+| ECO 2, top | SIGNOFF PASS, at most 82 cells | built by `make eco2`: patch of 56 cells (1 register), 44 gates removed, routed clean with no repair round (setup +31.8 ps SS, hold +8.3 ps FF on the stage's extraction); signoff run not finished | eco2_6, open |
 
 ## Building
 
