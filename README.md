@@ -20,9 +20,10 @@ port-register skew 20.6 ps, clock-pin slew 46.4 ps TT, IR 0.80 %; its only open 
 the `tool:` DRC row M4.W.3. Revision B: ECO 1 reads SIGNOFF PASS (30 checks). ECO 2
 stopped in that run on a pin without an access point (DRT-1231), because a fresh router
 session reworked the tree's non-default spacing across the die; the ECO stage now lifts
-that rule from the wires it keeps (commit `78b59ef`), and its trial on the final top
-routes clean, but ECO 2's build and sign-off from make, the revision B hand-off and
-release 1.0 are open. What is open stands in `signoff/pending`.
+that rule from the wires it keeps (commit `78b59ef`). With it, ECO 1 reads SIGNOFF PASS
+again (eco1_signoff_3) and `make eco2` built revision B's top (eco2_6), whose signoff
+run had not finished at this commit. ECO 2's sign-off, the revision B hand-off, a clean
+`make signoff` of both revisions and release 1.0 are open. What is open stands in `signoff/pending`.
 
 RTL freeze: commit `7d5c243`. After it, an RTL change needs a reason from a report,
 a review finding or a failing test. Since then the top's RTL chains `scan_in[7:0]`
