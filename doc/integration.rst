@@ -305,6 +305,26 @@ request's first candidate (ECO 2). Scores and their order are unchanged unless
 the absent flag is used. Revision B is specified in *Ruapehu-FFM interface*,
 section Revision B.
 
+Seen from the chip, the revisions differ only in the figures below. ECO 1 adds 17
+registers to each slice on existing clock leaves and in existing chains, and ECO 2
+adds one register to the top's chain 7. The figures come from the hand-off views
+(runs handoff_A_1 and handoff_B_1) and the scan shift simulation on each revision's
+final databases.
+
+============================================  ===========================  ===========================
+figure                                        revision A                   revision B
+============================================  ===========================  ===========================
+slice ``clk`` insertion, SS / TT / FF         0.249 / 0.191 / 0.159 ns     0.252 / 0.194 / 0.161 ns
+top ``clk`` insertion, SS / TT / FF           0.379 / 0.302 / 0.256 ns     0.379 / 0.302 / 0.256 ns
+top ``hclk`` insertion, SS / TT / FF          0.169 / 0.130 / 0.108 ns     0.169 / 0.130 / 0.108 ns
+slice chains                                  430 or 431 flops             432 or 433 flops
+top chains 0 to 7                             2,013 to 2,019 flops         2,021 to 2,026 flops
+top chain 8                                   160 flops                    160 flops
+============================================  ===========================  ===========================
+
+The insertion delays here are the means over all registers of a level, as written
+to ``<level>_clock_insertion.txt``.
+
 
 Estimates
 =========
@@ -392,7 +412,8 @@ It is written only after these checks pass:
   ``source``, no variable and no procedure of another tool.
 
 ``make handoff REVISION=A`` ran on the final revision A databases in the build tree
-and passed every check (run handoff_A_1).
+and passed every check (run handoff_A_1), and so did ``make handoff REVISION=B`` on the
+revision B databases of runs eco1_5 and eco2_6 (run handoff_B_1).
 
 
 What the chip must guarantee

@@ -70,7 +70,9 @@ signoff-top:
 signoff-checks:
 	$(MAKE) --no-print-directory -k checks check-bank-pin-markers $(SIGNOFF_CHECKS)
 
-# Scan shift of revision B, whose ECOs add a register to existing chains at each level
+# Revision B: scan shift, since the ECOs add a register to existing chains at each level,
+# and the stand-in for the M4.W.3 tool row of its top
 signoff-checks-b:
-	$(MAKE) --no-print-directory -k check-scan-slice check-scan-top CHECKS=build/checks_b \
+	$(MAKE) --no-print-directory -k check-scan-slice check-scan-top check-bank-pin-markers \
+	  CHECKS=build/checks_b CHECK_TOP_DRC=$(SIGNOFF_DIR)/ffm_top_eco2/drc \
 	  CHECK_SLICE_ODB=$(ECO1_BUILD)/final.odb CHECK_TOP_ODB=$(ECO2_BUILD)/final.odb

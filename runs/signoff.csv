@@ -42,3 +42,20 @@ ffm_top,setup_slack_ns,0.031659
 ffm_top,synth_cells,8239
 ffm_top,timed_endpoints,16534
 ffm_top,wire_length_um,401481
+ffm_top_eco2,bench_cycles_per_beat,1
+ffm_top_eco2,bench_workload_end_ns,49155.8
+ffm_top_eco2,bench_workload_start_ns,73.554
+ffm_top_eco2,cell_area_um2,2106.56
+ffm_top_eco2,core_area_um2,111450
+ffm_top_eco2,die_area_um2,111898
+ffm_top_eco2,eco_cells_added_or_moved,56
+ffm_top_eco2,excepted_endpoints,496
+ffm_top_eco2,exceptions,10
+ffm_top_eco2,hold_slack_ns,0.008303
+ffm_top_eco2,max_delays_ns,0.943
+ffm_top_eco2,period_ns,0.943
+ffm_top_eco2,power_mw,369.406
+ffm_top_eco2,setup_slack_ns,0.031614
+ffm_top_eco2,synth_cells,8272
+ffm_top_eco2,timed_endpoints,16546
+ffm_top_eco2,wire_length_um,401635
