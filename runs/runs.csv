@@ -59,3 +59,6 @@ eco2_trial_2,ffm_top,ECO,+0.0318,,+0.0083,,0,,"apply stage of 78b59ef on the fin
 eco1_5,ffm_slice,ECO,+0.0422,,+0.0033,,0,,"make eco1 with the tree-rule handling (78b59ef): 195 patch cells (17 registers) + 19 + 2 repair cells in two routed rounds (216 in all, bound 228); 133 tree-net rules restored; abstract equal to the base's"
 eco1_signoff_3,ffm_slice,sign-off,+0.0423,,+0.0033,0,0,3846,"SIGNOFF PASS ffm_slice_eco1 (29 passed) on eco1_5: 216 cells added (bound 228), frozen ports/pins/outline/placement/clock tree unchanged, port skew 38.2 ps, clock slew 36.1 ps, IR 0.46 %, 80.2 mW, mutants 30/30 and 20/20"
 eco2_6,ffm_top,ECO,+0.0318,,+0.0083,,0,,"make eco2 at 78b59ef on the final top (top_eco_5) and the eco1_5 slice: cone patch 56 cells (1 register on an existing clock leaf), 44 gates removed; first route clean after three iterations, hold and slew met on extracted parasitics so no repair round; 73 tree-net rules restored; final.odb and GDS written"
+eco2_signoff_1,ffm_top,sign-off,+0.0316,,+0.0083,0,6638,2107,"full signoff run of ffm_top_eco2 on eco2_6 (--record): 29 passed, drc failed only on M4.W.3 (6,638 markers on the slices' bank pins, the tool row of the base top, then not yet listed for this configuration, so the verdict read FAIL); 56 cells added or moved (bound 82), frozen ports/pins/outline/placement/clock tree unchanged, equivalence at 2,509 registers and 3,168 macro inputs, port skew 20.6 ps FF, clock slew 46.4 ps TT, IR 0.69 % VDD / 0.80 % VSS, 369.4 mW, mutants 27/30 and 19/20"
+handoff_B_1,ffm_top+ffm_slice,hand-off,,,,,,,"make handoff REVISION=B on eco1_5 and eco2_6 databases: every read-back check passed; slice clk insertion 0.252/0.194/0.161 ns, top clk 0.379/0.302/0.256 ns SS/TT/FF"
+checks_b_2,ffm_top+ffm_slice,own checks,,,,,,,"make signoff-checks-b on eco1_5 and eco2_6: scan shift PASS (slice 8 chains of 432-433 flops, top 9 chains of 160 to 2,026 flops), bank-pin markers PASS (all 8,678 M4.W.3 markers of eco2_signoff_1 on bank pins)"
