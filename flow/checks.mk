@@ -37,8 +37,13 @@ check-scan-top: $(CHECK_TOP_ODB) $(CHECK_SLICE_ODB)
 	python3 scripts/scan_shift_sim.py --odb $(CHECK_TOP_ODB) --odb $(CHECK_SLICE_ODB) --chains 9 --threads $(NUM_CORES) \
 	  --segments '0-7=u_slice0,u_slice1,u_slice2,u_slice3,.' --segments '8=.' --out $(CHECKS)/scan_ffm_top
 
+# With parasitics, the port budgets' reference registers come from the top's own session on
+# its database and the slice's views.
+FLAT_TIMING_PORTS ?= $(if $(FLAT_TIMING_PARASITICS),-ports $(CHECK_TOP_ODB) \
+	$(SLICE_RESULTS)/ffm_slice_slow.lib $(SLICE_RESULTS)/ffm_slice_fast.lib)
+
 check-flat-timing: $(FLAT_TIMING_INPUTS)
-	scripts/flat_timing.sh -o $(CHECKS)/flat_timing $(FLAT_TIMING_PARASITICS) $(FLAT_TIMING_INPUTS)
+	scripts/flat_timing.sh -o $(CHECKS)/flat_timing $(FLAT_TIMING_PARASITICS) $(FLAT_TIMING_PORTS) $(FLAT_TIMING_INPUTS)
 
 # No prerequisites: a missing input is the script's own failure, and the slice's Liberty
 # views must not start a rebuild of the slice.

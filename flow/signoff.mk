@@ -70,9 +70,18 @@ signoff-top:
 signoff-checks:
 	$(MAKE) --no-print-directory -k checks check-bank-pin-markers $(SIGNOFF_CHECKS)
 
-# Revision B: scan shift, since the ECOs add a register to existing chains at each level,
-# and the stand-in for the M4.W.3 tool row of its top
+# Revision B on its final databases and its own signoff extractions. Utilization and
+# channels are left out, since the ECOs keep the placement and outline frozen.
+SIGNOFF_SLICE_B := $(SIGNOFF_DIR)/ffm_slice_eco1
+SIGNOFF_TOP_B := $(SIGNOFF_DIR)/ffm_top_eco2
+
 signoff-checks-b:
-	$(MAKE) --no-print-directory -k check-scan-slice check-scan-top check-bank-pin-markers \
-	  CHECKS=build/checks_b CHECK_TOP_DRC=$(SIGNOFF_DIR)/ffm_top_eco2/drc \
-	  CHECK_SLICE_ODB=$(ECO1_BUILD)/final.odb CHECK_TOP_ODB=$(ECO2_BUILD)/final.odb
+	$(MAKE) --no-print-directory -k check-scan-slice check-scan-top check-flat-timing check-clock-tree \
+	  check-slvt-slice check-slvt-top check-bank-pin-markers \
+	  CHECKS=build/checks_b CHECK_TOP_DRC=$(SIGNOFF_TOP_B)/drc \
+	  CHECK_SLICE_ODB=$(ECO1_BUILD)/final.odb CHECK_TOP_ODB=$(ECO2_BUILD)/final.odb \
+	  FLAT_TIMING_INPUTS='$(SIGNOFF_TOP_B)/layout/final.v $(SIGNOFF_SLICE_B)/layout/final.v' \
+	  FLAT_TIMING_PARASITICS='-slow $(SIGNOFF_TOP_B)/parasitics/SS.spef $(SIGNOFF_SLICE_B)/parasitics/SS.spef -fast $(SIGNOFF_TOP_B)/parasitics/FF.spef $(SIGNOFF_SLICE_B)/parasitics/FF.spef' \
+	  CLOCK_TREE_NETLIST=$(SIGNOFF_TOP_B)/layout/final.v CLOCK_TREE_SPEF=$(SIGNOFF_TOP_B)/parasitics/SS.spef \
+	  FLAT_TIMING_PORTS='-ports $(ECO2_BUILD)/final.odb $(ECO1_RESULTS)/ffm_slice_slow.lib $(ECO1_RESULTS)/ffm_slice_fast.lib' \
+	  CLOCK_TREE_SLICE_LIB=$(ECO1_RESULTS)/ffm_slice_slow.lib

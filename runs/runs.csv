@@ -62,3 +62,5 @@ eco2_6,ffm_top,ECO,+0.0318,,+0.0083,,0,,"make eco2 at 78b59ef on the final top (
 eco2_signoff_1,ffm_top,sign-off,+0.0316,,+0.0083,0,6638,2107,"full signoff run of ffm_top_eco2 on eco2_6 (--record): 29 passed, drc failed only on M4.W.3 (6,638 markers on the slices' bank pins, the tool row of the base top, then not yet listed for this configuration, so the verdict read FAIL); 56 cells added or moved (bound 82), frozen ports/pins/outline/placement/clock tree unchanged, equivalence at 2,509 registers and 3,168 macro inputs, port skew 20.6 ps FF, clock slew 46.4 ps TT, IR 0.69 % VDD / 0.80 % VSS, 369.4 mW, mutants 27/30 and 19/20"
 handoff_B_1,ffm_top+ffm_slice,hand-off,,,,,,,"make handoff REVISION=B on eco1_5 and eco2_6 databases: every read-back check passed; slice clk insertion 0.252/0.194/0.161 ns, top clk 0.379/0.302/0.256 ns SS/TT/FF"
 checks_b_2,ffm_top+ffm_slice,own checks,,,,,,,"make signoff-checks-b on eco1_5 and eco2_6: scan shift PASS (slice 8 chains of 432-433 flops, top 9 chains of 160 to 2,026 flops), bank-pin markers PASS (all 8,678 M4.W.3 markers of eco2_signoff_1 on bank pins)"
+checks_b_3,ffm_top+ffm_slice,own checks,-0.0007,-0.0007,+0.0018,,,,"make signoff-checks-b with flat timing, clock tree and SLVT added: flat timing FAIL -0.7 ps at out_ready -> u_skid.out_result[19] (reference register at the mean of all 16,200 flat registers, 478.4 ps); clock tree 62.8 ps (listed); scan, SLVT 21.8 %/3.7 %, bank-pin markers PASS"
+checks_b_4,ffm_top+ffm_slice,own checks,+0.0316,0,+0.0018,,,,"flat timing with the port references of the top's own session (scripts/flat_timing_ports.tcl): PASS setup +31.6 ps SS, hold +1.8 ps FF; revision A on the same script +31.7/+8.1 ps; clock tree 62.8 ps (listed), everything else PASS"

@@ -1,25 +1,30 @@
 #!/bin/sh
 # Flat timing of the top with its slices, setup at the slow corner and hold at the fast one
 #
-# Usage: scripts/flat_timing.sh [-o OUT] [-s SDC] [-slow TOP.spef SLICE.spef -fast TOP.spef SLICE.spef] TOP SLICE
+# Usage: scripts/flat_timing.sh [-o OUT] [-s SDC] [-slow TOP.spef SLICE.spef -fast TOP.spef SLICE.spef
+#          -ports TOP.odb SLICE_SLOW.lib SLICE_FAST.lib] TOP SLICE
 # TOP and SLICE are final netlists (.v) or databases (.odb, written out as netlists first).
 # Without parasitics the placed netlists are timed with ideal clocks and no wire delay.
+# With parasitics, the port budgets take their reference registers from a session of the
+# top alone on its database and the slice's views (-ports), as the block sign-off does.
 
 out=build/checks/flat_timing
 constraints=constraints/ffm_top/func.sdc
 slow_parasitics=
 fast_parasitics=
+ports=
 while [ $# -gt 2 ]; do
   case $1 in
     -o) out=$2; shift 2 ;;
     -s) constraints=$2; shift 2 ;;
     -slow) slow_parasitics="$2 $3"; shift 3 ;;
     -fast) fast_parasitics="$2 $3"; shift 3 ;;
+    -ports) ports="$2 $3 $4"; shift 4 ;;
     *) break ;;
   esac
 done
 if [ $# -ne 2 ]; then
-  echo "FAIL flat_timing ffm_top: cannot run: usage: $0 [-o OUT] [-s SDC] [-slow TOP.spef SLICE.spef -fast TOP.spef SLICE.spef] TOP SLICE"
+  echo "FAIL flat_timing ffm_top: cannot run: usage: $0 [-o OUT] [-s SDC] [-slow TOP.spef SLICE.spef -fast TOP.spef SLICE.spef -ports TOP.odb SLICE_SLOW.lib SLICE_FAST.lib] TOP SLICE"
   exit 2
 fi
 started=$(date +%s)
@@ -52,6 +57,14 @@ slice_netlist=$netlist
 if [ -n "$slow_parasitics$fast_parasitics" ] && { [ -z "$slow_parasitics" ] || [ -z "$fast_parasitics" ]; }; then
   cannot_run "give parasitics for both corners or for none"
 fi
+if [ -n "$slow_parasitics" ]; then
+  [ -n "$ports" ] || cannot_run "with parasitics, -ports must give the top's database and the slice's slow and fast views"
+  for file in $ports; do
+    [ -f "$file" ] || cannot_run "no file $file for the top's own session"
+  done
+  set -- $ports
+  top_odb=$1 slice_slow_lib=$2 slice_fast_lib=$3
+fi
 
 # One sta session a corner, two threads each
 for corner in slow fast; do
@@ -63,9 +76,23 @@ for corner in slow fast; do
     done
     export FLAT_TOP_SPEF="$1" FLAT_SLICE_SPEF="$2"
   fi
-  FLAT_CORNER=$corner FLAT_OUT=$out FLAT_TOP_NETLIST=$top_netlist FLAT_SLICE_NETLIST=$slice_netlist \
-    FLAT_SDC=$constraints \
-    sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl >"$out/$corner.log" 2>&1 &
+  (
+    sdc=$constraints
+    if [ -n "$slow_parasitics" ]; then
+      if [ $corner = slow ]; then slice_lib=$slice_slow_lib; else slice_lib=$slice_fast_lib; fi
+      rm -f "$out/${corner}_top.sdc"
+      FLAT_CORNER=$corner FLAT_OUT=$out FLAT_TOP_ODB=$top_odb FLAT_SLICE_LIB=$slice_lib FLAT_SDC=$constraints \
+        openroad -no_init -no_splash -threads 2 -exit scripts/flat_timing_ports.tcl >"$out/${corner}_ports.log" 2>&1
+      if [ ! -s "$out/${corner}_top.sdc" ] || grep -q '^\[ERROR' "$out/${corner}_ports.log"; then
+        echo "error: the top's own session wrote no constraints, see $out/${corner}_ports.log" >"$out/$corner.log"
+        exit 1
+      fi
+      sdc=$out/${corner}_top.sdc
+    fi
+    FLAT_CORNER=$corner FLAT_OUT=$out FLAT_TOP_NETLIST=$top_netlist FLAT_SLICE_NETLIST=$slice_netlist \
+      FLAT_SDC=$sdc \
+      sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl >"$out/$corner.log" 2>&1
+  ) &
 done
 wait
 

@@ -7,23 +7,7 @@ set slice_spef [expr {[info exists ::env(FLAT_SLICE_SPEF)] ? $::env(FLAT_SLICE_S
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 file mkdir $out
 
-# Libraries of the corner, as the platform lists them
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set process [dict get {slow SS fast FF} $corner]
-foreach threshold {LVT RVT SLVT} {
-  foreach name [list \
-      asap7sc7p5t_AO_${threshold}_${process}_nldm_211120.lib.gz \
-      asap7sc7p5t_INVBUF_${threshold}_${process}_nldm_220122.lib.gz \
-      asap7sc7p5t_OA_${threshold}_${process}_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${threshold}_${process}_nldm_220123.lib \
-      asap7sc7p5t_SIMPLE_${threshold}_${process}_nldm_211120.lib.gz] {
-    read_liberty $library_dir/$name
-  }
-}
-
-# The SRAMs have a typical view only, which the SDC derates.
-read_liberty $library_dir/fakeram7_256x32.lib
-read_liberty $library_dir/fakeram7_64x256.lib
+source scripts/flat_timing_libraries.tcl
 
 # Netlists, linked flat
 read_verilog $::env(FLAT_TOP_NETLIST)
@@ -65,6 +49,7 @@ set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
 
 set report [open $out/$corner.rpt w]
 puts $report "Flat ffm_top at the $corner corner, $check, parasitics: $parasitics"
+puts $report "constraints: $::env(FLAT_SDC)"
 puts $report [format "%s WNS %.1f ps, TNS %.1f ps, %d cells in the slices" $check $worst $total $leaf_count]
 close $report
 report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format end >> $out/$corner.rpt
