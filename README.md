@@ -18,12 +18,13 @@ byte-identical to the build tree. Revision A: the slice reads SIGNOFF PASS (29 c
 and the top SIGNOFF OPEN with 29 checks passed, setup +31.7 ps SS, hold +8.3 ps FF,
 port-register skew 20.6 ps, clock-pin slew 46.4 ps TT, IR 0.80 %; its only open row is
 the `tool:` DRC row M4.W.3. Revision B: ECO 1 reads SIGNOFF PASS (30 checks). ECO 2
-stopped in that run on a pin without an access point (DRT-1231), because a fresh router
-session reworked the tree's non-default spacing across the die; the ECO stage now lifts
-that rule from the wires it keeps (commit `78b59ef`). With it, ECO 1 reads SIGNOFF PASS
-again (eco1_signoff_3) and `make eco2` built revision B's top (eco2_6), whose signoff
-run had not finished at this commit. ECO 2's sign-off, the revision B hand-off, a clean
-`make signoff` of both revisions and release 1.0 are open. What is open stands in `signoff/pending`.
+stopped in that run on a pin without an access point (DRT-1231); with the fix of commit
+`78b59ef` `make eco2` built revision B's top (eco2_6), and its full signoff run
+(eco2_signoff_1) passed 29 checks with DRC open only on the same M4.W.3 tool row as the
+base top. Flat timing now takes the port budgets' reference registers from the top's own
+session (`runs/flat_timing_reference.rst`): +31.7 ps in revision A, +31.6 ps in revision B.
+A clean `make signoff` of both revisions (release_run_3) is under way; release 1.0 is open.
+What is open stands in `signoff/pending`.
 
 RTL freeze: commit `7d5c243`. After it, an RTL change needs a reason from a report,
 a review finding or a failing test. Since then the top's RTL chains `scan_in[7:0]`
@@ -49,7 +50,7 @@ their typical-only view (10 % derate) and are estimates.
 | top register tree | within 30 ps at SS (own target) | missed: 62.8 ps over 2,348 registers after three attempts (106, 66.8, 62.8 ps) | `make check-clock-tree` (release_run_2) |
 | data slew | 320 ps | met at both levels | release_run_2 |
 | static IR drop | slice 1.0 %, top 2.0 % | slice 0.46 %, top 0.80 % worst rail (11.0 % in top_signoff_2) | release_run_2 |
-| flat timing across the levels | no negative slack | setup +2.3 ps SS, hold +8.1 ps FF | `make check-flat-timing` (release_run_2) |
+| flat timing across the levels | no negative slack | setup +31.7 ps SS, hold +8.1 ps FF (+2.3 ps setup in release_run_2, before the port reference change) | `make check-flat-timing` (checks_b_4 record) |
 | power | no limit | slice 80.1 mW on its workload; unit 369.1 mW with four slices (estimate: the macros have typical-only views) | release_run_2 |
 | throughput, unit | 1.0 cycle per beat at most | 1.000000 (100 requests x 64 candidates, in_ready never fell) | top bench, +test=workload |
 | throughput, slice | 31 cycles per candidate at most | 28.878 (15th to 64th result; 31 in steady state) | slice bench, +test=workload |
@@ -83,14 +84,11 @@ Open, each a row in `signoff/pending` unless named otherwise:
 - The top's DRC reads the slices' banks without their LEF pins, so the slice grid's
   pads on them break M4.W.3 (a `tool:` row; every marker lies on a bank pin:
   `make check-bank-pin-markers`; the slice's own run of the same GDS passes).
-- Revision B: ECO 2 stopped on DRT-1231 in release_run_2. With the fix (the tree's
-  non-default rule lifted from kept wires, `78b59ef`) `make eco2` built revision B's
-  top (eco2_6: 56 cells with one register, setup +31.8 ps SS, hold +8.3 ps FF on the
-  stage's own extraction), but its signoff run had not finished at this commit, so
-  revision B's top is not signed off. ECO 1,
-  rebuilt with the same stage (eco1_5, 216 cells), reads SIGNOFF PASS again
-  (eco1_signoff_3). The revision B hand-off, its scan shift check at the top and
-  release 1.0 are open. `make handoff REVISION=A` passed every read-back check (handoff_A_1).
+- Revision B: its top (eco2_signoff_1) has the same M4.W.3 tool row as the base top.
+  `make handoff REVISION=B` passed every read-back check (handoff_B_1), and the own
+  checks of revision B (checks_b_4) pass but the register-tree spread (62.8 ps, as in A).
+  A clean `make signoff` of both revisions and release 1.0 are open.
+  `make handoff REVISION=A` passed every read-back check (handoff_A_1).
 - Hold buffers of the top: 2,140 after the tree and 284 at global route (4,847 and
   about 5,200 in all before), 64 % of them on the ingress data inputs; by class in
   `runs/top_clock_regions.rst`.
@@ -118,7 +116,7 @@ Each has its own sign-off configuration (`signoff/ffm_slice_eco1.toml`,
 | ECO 1, slice | SIGNOFF PASS | SIGNOFF PASS ffm_slice_eco1 (eco1_signoff_3, on eco1_5), 29 checks: setup +42.3 ps SS, hold +3.3 ps FF, port skew 38.2 ps, clock slew 36.1 ps, IR 0.46 %, 80.2 mW; equivalence to the resynthesized RTL proved; ports, pins, outline, placement and clock tree unchanged; mutants 30/30 and 20/20 on the revision B bench | eco1_signoff_3 |
 | ECO 1 cells | at most 1 % of 22,838 (228) added or moved | 216 added (195 of the patch with 17 registers, 21 repair cells), none moved | eco1_signoff_3 |
 | ECO 1 scan | chains within one flop | 8 chains of 432 and 433 flops, shift simulation PASS | `make signoff-checks-b` (scan only) |
-| ECO 2, top | SIGNOFF PASS, at most 82 cells | built by `make eco2`: patch of 56 cells (1 register), 44 gates removed, routed clean with no repair round (setup +31.8 ps SS, hold +8.3 ps FF on the stage's extraction); signoff run not finished | eco2_6, open |
+| ECO 2, top | SIGNOFF PASS, at most 82 cells | 56 added (1 register), 44 gates removed; 29 checks pass, DRC open only on the M4.W.3 tool row (`ffm_top_eco2` row in `signoff/pending`): setup +31.6 ps SS, hold +8.3 ps FF, port skew 20.6 ps, clock slew 46.4 ps, IR 0.80 %, mutants 27/30 and 19/20 | eco2_signoff_1 |
 
 ## Building
 
