@@ -284,8 +284,8 @@ top. No chain mixes clocks or ends on a synchronizer's first stage.
 =======  =======  =====================================  ================
 chain    clock    flops                                  in all
 =======  =======  =====================================  ================
-0 to 7   clk      4 x 430 or 4 x 431 in the slices,      2,013 to 2,019
-                  293 to 295 in the top
+0 to 7   clk      4 x 430 or 4 x 431 in the slices,      2,013 to 2,018
+                  293 or 294 in the top
 8        hclk     160 in the top                         160
 =======  =======  =====================================  ================
 
@@ -318,7 +318,7 @@ slice ``clk`` insertion, SS / TT / FF         0.249 / 0.191 / 0.159 ns     0.252
 top ``clk`` insertion, SS / TT / FF           0.379 / 0.302 / 0.256 ns     0.379 / 0.302 / 0.256 ns
 top ``hclk`` insertion, SS / TT / FF          0.169 / 0.130 / 0.108 ns     0.169 / 0.130 / 0.108 ns
 slice chains                                  430 or 431 flops             432 or 433 flops
-top chains 0 to 7                             2,013 to 2,019 flops         2,021 to 2,026 flops
+top chains 0 to 7                             2,013 to 2,018 flops         2,021 to 2,026 flops
 top chain 8                                   160 flops                    160 flops
 ============================================  ===========================  ===========================
 

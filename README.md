@@ -12,19 +12,15 @@ four 64x256 macros, dispatcher, merger, registers and clock crossings).
 
 ![Routed top (top_eco_5, made by scripts/layout_picture.py): four slices (R0, MY, MX, R180) around the spine, landing-buffer macros at its ends, top logic between them](doc/images/ffm_top_routed.png)
 
-**Status: not signed off.** `make signoff` ran end to end from a clean clone of commit
-`3bd2f24` (release_run_2, 4 h 26 min at four threads) and rebuilt the slice and the top
-byte-identical to the build tree. Revision A: the slice reads SIGNOFF PASS (29 checks)
-and the top SIGNOFF OPEN with 29 checks passed, setup +31.7 ps SS, hold +8.3 ps FF,
-port-register skew 20.6 ps, clock-pin slew 46.4 ps TT, IR 0.80 %; its only open row is
-the `tool:` DRC row M4.W.3. Revision B: ECO 1 reads SIGNOFF PASS (30 checks). ECO 2
-stopped in that run on a pin without an access point (DRT-1231); with the fix of commit
-`78b59ef` `make eco2` built revision B's top (eco2_6), and its full signoff run
-(eco2_signoff_1) passed 29 checks with DRC open only on the same M4.W.3 tool row as the
-base top. Flat timing now takes the port budgets' reference registers from the top's own
-session (`runs/flat_timing_reference.rst`): +31.7 ps in revision A, +31.6 ps in revision B.
-A clean `make signoff` of both revisions (release_run_3) is under way; release 1.0 is open.
-What is open stands in `signoff/pending`.
+**Release 1.0, not signed off.** Release 1.0 is the commit that carries this README.
+Its figures come from one `make signoff` from a clean checkout of commit `d0f9efd`
+(release_run_3, `runs/release_run_3.rst`), which built both levels of both revisions to
+GDS and ran the signoff command and the own checks on each; later commits change only
+this README and `runs/`. Both slices read SIGNOFF PASS (`ffm_slice`, `ffm_slice_eco1`).
+Both tops read SIGNOFF OPEN (`ffm_top`, `ffm_top_eco2`): every check passes but DRC,
+whose only rule, M4.W.3, is a fault of the command (a `tool:` row, below). The own checks
+pass except the top's register-tree spread, 62.8 ps against 30 ps in both revisions,
+which three attempts did not close. Both open items stand in `signoff/pending`.
 
 RTL freeze: commit `7d5c243`. After it, an RTL change needs a reason from a report,
 a review finding or a failing test. Since then the top's RTL chains `scan_in[7:0]`
@@ -33,37 +29,43 @@ the slices' scan inputs tied low in the RTL but driven by the chains in the netl
 
 ## Targets and measured results
 
-Figures come from the runs named in `runs/runs.csv` (records in `runs/*.rst`,
-sign-off figures in `runs/signoff.csv`): both levels from the clean `make signoff` of commit
-`3bd2f24` (release_run_2), whose databases are byte-identical to those of
-slice_signoff_5 and top_signoff_5. Timing is with
-extracted parasitics, 5 % OCV and the specification's uncertainty, at SS 0.63 V 100 C
-(setup) and FF (hold) unless named. Paths through the landing-buffer macros rest on
-their typical-only view (10 % derate) and are estimates.
+Revision A is the base design and revision B carries the two ECOs (section Revision B).
+Figures come from release_run_3 unless another run is named (`runs/runs.csv`, records in
+`runs/*.rst`, sign-off figures in `runs/signoff.csv`). Timing is with extracted
+parasitics, 5 % OCV and the specification's uncertainty, at SS 0.63 V 100 C (setup) and
+FF (hold) unless named. Paths through the SRAMs rest on their typical-only views (10 %
+derate) and are estimates, as are power and IR drop.
 
-| target | specification | measured | run |
+| target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock, slice | 0.943 ns, no negative slack, both modes, every corner | setup +43.7 ps SS, hold +5.2 ps FF, shift setup +5.7 ns | release_run_2 |
-| core clock, top | as above | setup +31.7 ps SS, hold +8.3 ps FF | release_run_2 |
-| port-register skew | within 47.15 ps of the mean arrival | slice 35.5 ps, top 20.6 ps | release_run_2 |
-| clock-pin slew at TT | 60 ps | slice 27.1 ps, top 46.4 ps | release_run_2 |
-| top register tree | within 30 ps at SS (own target) | missed: 62.8 ps over 2,348 registers after three attempts (106, 66.8, 62.8 ps) | `make check-clock-tree` (release_run_2) |
-| data slew | 320 ps | met at both levels | release_run_2 |
-| static IR drop | slice 1.0 %, top 2.0 % | slice 0.46 %, top 0.80 % worst rail (11.0 % in top_signoff_2) | release_run_2 |
-| flat timing across the levels | no negative slack | setup +31.7 ps SS, hold +8.1 ps FF (+2.3 ps setup in release_run_2, before the port reference change) | `make check-flat-timing` (checks_b_4 record) |
-| power | no limit | slice 80.1 mW on its workload; unit 369.1 mW with four slices (estimate: the macros have typical-only views) | release_run_2 |
-| throughput, unit | 1.0 cycle per beat at most | 1.000000 (100 requests x 64 candidates, in_ready never fell) | top bench, +test=workload |
-| throughput, slice | 31 cycles per candidate at most | 28.878 (15th to 64th result; 31 in steady state) | slice bench, +test=workload |
-| slice size | about 22,000 cells, at most 44,000 | 22,948 at synthesis, LANES = 4 | release_run_2 |
-| top size | about 12,000 cells, at most 24,000 | 8,239 after synthesis; 13,939 placed standard cells routed | release_run_2 |
-| outlines | slice 2:1 at 46 % | slice die 201.96 x 100.98 um (20,394 um2), placed at 46.15 %; top die 423.92 x 263.96 um (111,898 um2) | `make check-utilization` |
-| M6 reserved in the slice | a third of the tracks | 33.5 % in six bands between strap pairs | `make slice-check` |
-| channels between slices | at most 12 um | 9.96 um | `make check-channels` |
-| SLVT share | at most 35 % | slice 21.8 %, top 3.7 % (routed) | `make check-slvt-slice check-slvt-top` (release_run_2) |
-| scan | full scan, slice 8 chains, top 9 | shift simulation passes through every chain of the routed netlists: slice 8 x 430-431 flops, top chains 0-7 of 2,013 to 2,018 flops through all four slices, chain 8 of 160 hclk flops | `make check-scan-slice check-scan-top` |
-| coverage | 90 % lines and branches | 100 % and 100 % at both levels | `signoff --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | slice 30/30 and 18/20, top 27/30 and 20/20 | release_run_2 |
-| ECO 1 bound | at most 1 % of 22,838 cells added or moved (228) | 216 added, none moved | eco1_signoff_3 |
+| sign-off, slice | SIGNOFF PASS | PASS `ffm_slice` (29 checks) | PASS `ffm_slice_eco1` (30 checks) |
+| sign-off, top | SIGNOFF PASS | OPEN `ffm_top`: 29 pass, DRC open (M4.W.3 tool row) | OPEN `ffm_top_eco2`: 30 pass, DRC open (M4.W.3 tool row) |
+| core clock, slice | 0.943 ns, no negative slack, both modes, every corner | setup +43.7 ps, hold +5.2 ps, shift setup +5.7 ns | setup +42.3 ps, hold +3.3 ps |
+| core clock, top | as above | setup +31.7 ps, hold +8.3 ps | setup +31.6 ps, hold +8.3 ps |
+| flat timing across the levels (own check) | no negative slack | setup +31.7 ps, hold +8.1 ps | setup +31.6 ps, hold +1.8 ps |
+| port-register skew | within 47.15 ps of the mean arrival | slice 35.5 ps, top 20.6 ps | slice 38.2 ps, top 20.6 ps |
+| clock-pin slew at TT | 60 ps | slice 27.1 ps, top 46.4 ps | slice 36.1 ps, top 46.4 ps |
+| top register tree (own target) | within 30 ps at SS | missed: 62.8 ps over 2,348 registers | missed: 62.8 ps over 2,349 registers |
+| data slew | 320 ps | met at both levels | met at both levels |
+| static IR drop | slice 1.0 %, top 2.0 % | slice 0.46 %, top 0.80 % (VSS) | slice 0.46 %, top 0.80 % (VSS) |
+| power on the workload at TT | no limit | slice 80.1 mW, unit 369.1 mW | slice 80.2 mW, unit 369.4 mW |
+| throughput, unit | 1.0 cycle per beat at most | 1.000000 (100 requests x 64 candidates) | 1.000000 |
+| throughput, slice | 31 cycles per candidate at most | 28.878 (15th to 64th result) | 28.878 |
+| slice size | about 22,000 cells, at most 44,000 | 22,948 at synthesis, LANES = 4 | 23,168 at synthesis |
+| top size | about 12,000 cells, at most 24,000 | 8,239 at synthesis, 13,939 standard cells routed | 8,272 at synthesis, 13,951 routed |
+| ECO cells | at most 1 % of the level's cells added or moved | | slice 216 of 228, top 56 of 82 |
+| outlines | slice 2:1 at 46 % | slice 201.96 x 100.98 um (20,394 um2), placed at 46.15 %; top 423.92 x 263.96 um (111,898 um2) | unchanged |
+| M6 reserved in the slice | a third of the tracks | 33.5 % in six bands between strap pairs | unchanged |
+| channels between slices | at most 12 um | 9.96 um | unchanged |
+| SLVT share | at most 35 % | slice 21.8 %, top 3.7 % | slice 21.8 %, top 3.7 % |
+| scan | full scan, slice 8 chains, top 9 | slice 8 x 430-431 flops; top chains 0-7 of 2,013 to 2,018 flops through all four slices, chain 8 of 160 | slice 8 x 432-433; top chains 0-7 of 2,021 to 2,026, chain 8 of 160 |
+| coverage | 90 % lines and branches | 100 % and 100 % at both levels | 100 % and 100 % at both levels |
+| mutants | 26 of 30 and 14 of 20 | slice 30/30 and 18/20, top 27/30 and 20/20 | slice 30/30 and 20/20, top 27/30 and 19/20 |
+
+The scan, SLVT, flat-timing and register-tree rows are the own checks (`make checks`,
+`make signoff-checks-b`), run on the final databases and the signoff command's
+extractions. Utilization, channels, outline and reserved tracks were measured on revision
+A; the ECOs keep placement, outline and grid frozen, which the revision B sign-off checks.
 
 ## What is closed and what is open
 
@@ -71,24 +73,28 @@ Closed: the specification and interface (`doc/`), the reference model and its
 generated cases, the full-size RTL of both levels (frozen), both self-checking
 benches with coverage and mutants, constraints by mode (`func`, `shift`), synthesis,
 scan insertion, stitching and reordering by clock leaf, floorplans, power grids
-(the top's M7 grid over the slices brought its drop from 11.0 % to 0.79 %),
-placement, clock trees and routing to GDS at both levels, and the own checks in the
-table. `make signoff` ran end to end from a clean checkout at commit `3bd2f24`
-(release_run_2, `runs/release_run_2.rst`) and rebuilt both levels byte-identical to
-the build tree.
+(the top's M7 grid over the slices brought its drop from 11.0 % to 0.80 %),
+placement, clock trees and routing to GDS at both levels, both ECOs on the frozen
+databases with their sign-off, the hand-off views of both revisions (`make handoff`,
+runs handoff_A_1 and handoff_B_1), and the own checks in the table.
 
-Open, each a row in `signoff/pending` unless named otherwise:
+Open, each a row in `signoff/pending`:
 
 - The top's register tree spreads 62.8 ps at SS against the 30 ps target (own check),
-  after three attempts; port-register skew, hold and setup pass at every corner.
+  in both revisions, after three attempts (106, 66.8 and 62.8 ps). The ingress groups
+  are clocked 12 ps early on purpose, and the east landing buffer's and the
+  dispatcher's east bus registers sit at the late end behind gates 100 um or more
+  from them. Port-register skew, hold and setup pass at every corner.
 - The top's DRC reads the slices' banks without their LEF pins, so the slice grid's
-  pads on them break M4.W.3 (a `tool:` row; every marker lies on a bank pin:
-  `make check-bank-pin-markers`; the slice's own run of the same GDS passes).
-- Revision B: its top (eco2_signoff_1) has the same M4.W.3 tool row as the base top.
-  `make handoff REVISION=B` passed every read-back check (handoff_B_1), and the own
-  checks of revision B (checks_b_4) pass but the register-tree spread (62.8 ps, as in A).
-  A clean `make signoff` of both revisions and release 1.0 are open.
-  `make handoff REVISION=A` passed every read-back check (handoff_A_1).
+  pads on them break M4.W.3 (a `tool:` row at `ffm_top` and `ffm_top_eco2`). Every
+  marker lies on a bank pin (`make check-bank-pin-markers`, and in
+  `make signoff-checks-b` for revision B), and the slice's own run of the same GDS
+  passes.
+
+Weaknesses that pass their checks:
+
+- Hold margin in revision B's slices is thin: +3.3 ps in the slice's sign-off and
+  +1.8 ps in flat timing, on scan inputs of registers that ECO 1 added.
 - Hold buffers of the top: 2,140 after the tree and 284 at global route (4,847 and
   about 5,200 in all before), 64 % of them on the ingress data inputs; by class in
   `runs/top_clock_regions.rst`.
@@ -97,7 +103,11 @@ The mutants that survive change nothing that the specification lets a port show:
 the order FIFO's pointer wrap bit and the merger's skid-room term (candidates go
 to slices strictly in rotation), the handshake copy's load enable (zero-delay
 simulation cannot show a torn capture), and a lane's product valid flag without
-reset (the stages before it clear it during any reset of two cycles or more).
+reset (the stages before it clear it during any reset of two cycles or more). On
+the revision B bench of the top, control mutant 100 (`beat_valid` stuck at 1 where the
+slot manager loads `group_slot_q`) survives: the base run proved it equivalent, since
+that register is read only after the next valid first beat loads it again, but the
+revision B run did not decide it (`runs/eco2_top.rst`).
 
 ## Revision B
 
@@ -109,14 +119,16 @@ request's first candidate, top). `make eco1` and `make eco2` apply the patches i
 base, place them beside their logic with every other cell locked, route the touched
 nets, repair hold and slew on extracted parasitics and write fill and GDS again.
 Each has its own sign-off configuration (`signoff/ffm_slice_eco1.toml`,
-`signoff/ffm_top_eco2.toml`).
+`signoff/ffm_top_eco2.toml`) with a `[frozen]` table whose start is the base database.
 
 | revision B item | bound | measured | run |
 |---|---|---|---|
-| ECO 1, slice | SIGNOFF PASS | SIGNOFF PASS ffm_slice_eco1 (eco1_signoff_3, on eco1_5), 29 checks: setup +42.3 ps SS, hold +3.3 ps FF, port skew 38.2 ps, clock slew 36.1 ps, IR 0.46 %, 80.2 mW; equivalence to the resynthesized RTL proved; ports, pins, outline, placement and clock tree unchanged; mutants 30/30 and 20/20 on the revision B bench | eco1_signoff_3 |
-| ECO 1 cells | at most 1 % of 22,838 (228) added or moved | 216 added (195 of the patch with 17 registers, 21 repair cells), none moved | eco1_signoff_3 |
-| ECO 1 scan | chains within one flop | 8 chains of 432 and 433 flops, shift simulation PASS | `make signoff-checks-b` (scan only) |
-| ECO 2, top | SIGNOFF PASS, at most 82 cells | 56 added (1 register), 44 gates removed; 29 checks pass, DRC open only on the M4.W.3 tool row (`ffm_top_eco2` row in `signoff/pending`): setup +31.6 ps SS, hold +8.3 ps FF, port skew 20.6 ps, clock slew 46.4 ps, IR 0.80 %, mutants 27/30 and 19/20 | eco2_signoff_1 |
+| ECO 1 cells | at most 1 % of 22,838 (228) added or moved | 216 added (195 of the patch with 17 registers, 21 repair cells), none moved | eco1_5 |
+| ECO 2 cells | at most 1 % of 8,239 (82) added or moved | 56 added (1 register), 44 gates removed, none moved, no repair cell | eco2_6 |
+| equivalence | each ECO proved equivalent to its changed RTL | proved against the resynthesized patched RTL: slice 3,460 registers, 59 outputs and 688 macro inputs; top 2,509 registers, 100 outputs and 3,168 macro inputs | release_run_3 |
+| frozen items | ports, pins, outline, placement, clock tree, grid | unchanged at both levels but the named ECO cells | release_run_3 |
+
+Records: `runs/eco1_slice.rst`, `runs/eco2_top.rst`.
 
 ## Building
 
@@ -132,7 +144,8 @@ project's sign-off.
 | `make eco1`, `make eco2` | revision B: ECO 1 on the routed slice, ECO 2 on the routed top with the ECO 1 slice, under `build/eco` |
 | `make signoff` | both levels of both revisions from a clean checkout to GDS, `signoff run` at each, then the own checks on the final databases; each level's signoff run overlaps the next build; about five hours at four threads |
 | `make handoff REVISION=A` (or `B`) | hand-off views of each level: GDS, LEF, Liberty and SPEF at each corner, netlist, stand-alone SDC for each mode |
-| `make checks` | the own checks: four-state reset check, lane bench, model tests, scan shift, flat timing, SLVT, utilization, channels |
+| `make checks` | the own checks: four-state reset check, lane bench, model tests, scan shift, flat timing, register-tree spread, SLVT, utilization, channels |
+| `make signoff-checks-b` | the own checks of revision B: scan shift, flat timing, register-tree spread, SLVT and the bank-pin markers of its top's DRC |
 | `make ci` | what CI runs (`.ci/run`): function checks of both levels, the slice through placement with its floorplan check, and `signoff --early` at both levels |
 | `signoff run signoff/ffm_slice.toml` | the full sign-off of a level (from the project root) |
 
