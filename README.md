@@ -12,7 +12,7 @@ four 64x256 macros, dispatcher, merger, registers and clock crossings).
 
 ![Routed top (top_eco_5, made by scripts/layout_picture.py): four slices (R0, MY, MX, R180) around the spine, landing-buffer macros at its ends, top logic between them](doc/images/ffm_top_routed.png)
 
-**Release 1.0, not signed off.** Release 1.0 is the commit that carries this README.
+**Release 1.0, not signed off.** Release 1.0 is the commit that carries this README (tag `v1.0`).
 Its figures come from one `make signoff` from a clean checkout of commit `d0f9efd`
 (release_run_3, `runs/release_run_3.rst`), which built both levels of both revisions to
 GDS and ran the signoff command and the own checks on each; later commits change only
