@@ -1,4 +1,5 @@
-# Own checks: scan shift, flat timing, top clock spread, SLVT share, slice utilization, slice channels
+# Own checks: scan shift, flat timing, top clock spread, SLVT share, slice utilization, slice channels,
+# the ECOs' frozen grid
 
 CHECKS := build/checks
 CHECK_SLICE_ODB ?= $(SLICE_RESULTS)/3_place.odb
@@ -12,7 +13,7 @@ CLOCK_TREE_SLICE_LIB ?= $(SLICE_RESULTS)/ffm_slice_slow.lib
 
 .PHONY: checks check-scan-slice check-scan-top check-flat-timing check-slvt-slice check-slvt-top \
 	check-utilization check-channels check-faults check-xprop check-model check-lane check-bank-pin-markers \
-	check-clock-tree
+	check-clock-tree check-grid-frozen-slice check-grid-frozen-top
 
 checks: check-xprop check-lane check-model check-scan-slice check-scan-top check-flat-timing \
 	check-clock-tree check-slvt-slice check-slvt-top check-utilization check-channels
@@ -69,6 +70,14 @@ check-channels: $(CHECK_TOP_ODB)
 CHECK_TOP_DRC ?= build/signoff/ffm_top/drc
 check-bank-pin-markers: $(CHECK_TOP_ODB) $(CHECK_SLICE_ODB)
 	python3 scripts/check_bank_pin_markers.py $(CHECK_TOP_ODB) $(CHECK_SLICE_ODB) $(CHECK_TOP_DRC)
+
+# The ECO databases' supply wiring against their base's. No prerequisites, so that a check never
+# starts a build.
+check-grid-frozen-slice:
+	python3 scripts/check_grid_frozen.py $(SLICE_BUILD)/final.odb $(ECO1_BUILD)/final.odb
+
+check-grid-frozen-top:
+	python3 scripts/check_grid_frozen.py $(TOP_BUILD)/final.odb $(ECO2_BUILD)/final.odb
 
 check-faults: $(CHECK_SLICE_ODB) $(CHECK_TOP_ODB)
 	tests/faults/run_faults.sh $(CHECK_SLICE_ODB) $(CHECK_TOP_ODB)

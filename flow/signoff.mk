@@ -77,7 +77,7 @@ SIGNOFF_TOP_B := $(SIGNOFF_DIR)/ffm_top_eco2
 
 signoff-checks-b:
 	$(MAKE) --no-print-directory -k check-scan-slice check-scan-top check-flat-timing check-clock-tree \
-	  check-slvt-slice check-slvt-top check-bank-pin-markers \
+	  check-slvt-slice check-slvt-top check-bank-pin-markers check-grid-frozen-slice check-grid-frozen-top \
 	  CHECKS=build/checks_b CHECK_TOP_DRC=$(SIGNOFF_TOP_B)/drc \
 	  CHECK_SLICE_ODB=$(ECO1_BUILD)/final.odb CHECK_TOP_ODB=$(ECO2_BUILD)/final.odb \
 	  FLAT_TIMING_INPUTS='$(SIGNOFF_TOP_B)/layout/final.v $(SIGNOFF_SLICE_B)/layout/final.v' \

@@ -65,3 +65,4 @@ checks_b_2,ffm_top+ffm_slice,own checks,,,,,,,"make signoff-checks-b on eco1_5 a
 checks_b_3,ffm_top+ffm_slice,own checks,-0.0007,-0.0007,+0.0018,,,,"make signoff-checks-b with flat timing, clock tree and SLVT added: flat timing FAIL -0.7 ps at out_ready -> u_skid.out_result[19] (reference register at the mean of all 16,200 flat registers, 478.4 ps); clock tree 62.8 ps (listed); scan, SLVT 21.8 %/3.7 %, bank-pin markers PASS"
 checks_b_4,ffm_top+ffm_slice,own checks,+0.0316,0,+0.0018,,,,"flat timing with the port references of the top's own session (scripts/flat_timing_ports.tcl): PASS setup +31.6 ps SS, hold +1.8 ps FF; revision A on the same script +31.7/+8.1 ps; clock tree 62.8 ps (listed), everything else PASS"
 release_run_3,ffm_slice+ffm_top,sign-off,+0.0317,,+0.0083,,,,"make signoff of both revisions from a clean clone of d0f9efd (5 h 19 min at four threads): all four databases byte-identical to the build tree's; SIGNOFF PASS ffm_slice (29), SIGNOFF OPEN ffm_top (29, only the M4.W.3 tool row), SIGNOFF PASS ffm_slice_eco1 (30), SIGNOFF OPEN ffm_top_eco2 (30, only the M4.W.3 tool row); own checks of both revisions pass but check-clock-tree (62.8 ps, listed); flat timing +31.7/+8.1 ps (A), +31.6/+1.8 ps (B)"
+grid_frozen_1,ffm_slice+ffm_top,own checks,,,,,,,"make check-grid-frozen-slice check-grid-frozen-top on the build tree's final databases, byte-identical to release_run_3's: PASS at both levels, every supply wire, via and pin shape of eco1_5 and eco2_6 as in its base (slice VDD 41,572 and VSS 41,143 shapes, top 65,510 and 65,012); tests/faults/run_faults.sh: the check fails on a slice with one M5 VDD strap added, and every other own check on its bad input"

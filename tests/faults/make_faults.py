@@ -81,6 +81,22 @@ def main():
     odb.write_db(database, os.path.join(args.out, "slice_lane_removed.odb"))
     print(f"wrote {os.path.relpath(args.out, ROOT)}/slice_lane_removed.odb ({len(removed)} cells removed)")
 
+    # Grid: one VDD strap more on M5 in the slice
+    database = odb.dbDatabase.create()
+    odb.read_db(database, args.slice)
+    block = database.getChip().getBlock()
+    supply = block.findNet("VDD")
+    wires = list(supply.getSWires()) if supply is not None else []
+    if not wires:
+        raise RuntimeError("no VDD special wiring in the slice database")
+    micron = block.getDbUnitsPerMicron()
+    strap = odb.dbSBox_create(wires[0], database.getTech().findLayer("M5"), 10 * micron, 10 * micron,
+                              10 * micron + 96, 50 * micron, "STRIPE")
+    if strap is None:
+        raise RuntimeError("the extra M5 strap could not be made")
+    odb.write_db(database, os.path.join(args.out, "slice_strap_added.odb"))
+    print(f"wrote {os.path.relpath(args.out, ROOT)}/slice_strap_added.odb")
+
     # Channels: the east slices moved 4 um further east
     database = odb.dbDatabase.create()
     odb.read_db(database, args.top)

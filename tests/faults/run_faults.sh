@@ -42,6 +42,8 @@ expect_failure "utilization, one lane removed" \
   python3 scripts/check_utilization.py $faults/slice_lane_removed.odb
 expect_failure "channel width, east slices 4 um further east" \
   python3 scripts/check_channels.py $faults/top_wide_channel.odb
+expect_failure "frozen grid, one VDD strap added on M5" \
+  python3 scripts/check_grid_frozen.py "$slice" $faults/slice_strap_added.odb
 mkdir -p $faults/markers_off_pin
 cat >$faults/markers_off_pin/window0.lyrdb <<'MARKERS'
 <?xml version="1.0" encoding="utf-8"?>
