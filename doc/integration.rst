@@ -9,10 +9,12 @@ connect and guarantee, and where the hand-off files are. The ports, registers an
 stream rules are specified in *Ruapehu-FFM interface*, and the floorplan and
 budgets are derived in *Ruapehu-FFM design plan*.
 
-The block is not signed off yet. The slice passes its full sign-off (run
-slice_signoff_5). The top's full run on its final routed database (top_signoff_5)
-passes every check but DRC, where the only open row is a fault of the sign-off
-command's deck with the slices' banks, listed in ``signoff/pending``. Every top figure
+The block is not signed off. In the last clean build of both revisions (run
+release_run_3), both slices pass their full sign-off, and both tops pass every
+check but DRC, where the only open row is a fault of the sign-off command's deck
+with the slices' banks, listed in ``signoff/pending``. The figures below come from
+slice_signoff_5 and top_signoff_5, which release_run_3 repeated on byte-identical
+databases with the same results. Every top figure
 that can still change is kept in one table, in section Figures of the current routed
 top.
 
@@ -78,16 +80,17 @@ instance                                    cell                  orientation   
 ``u_landing.u_east.u_bank0/1.u_macro``      ``fakeram7_64x256``   MY, R0        322.43 and 375.68, 108.58
 ==========================================  ====================  ============  ============================
 
-The block's 689 signal pins lie on all four edges (same database). Spans are
-measured along the edge from the block's lower-left corner.
+The block's 689 signal pins lie on all four edges. Layers and spans are those of
+the pin shapes in the delivered LEF (run handoff_A_1), measured along the edge
+from the block's lower-left corner.
 
 =====  =========================================================  =====  ========  ===================
 edge   ports                                                      pins   layers    span (um)
 =====  =========================================================  =====  ========  ===================
-west   ``in_valid``, ``in_ready``, ``in_data[511:0]``             514    M4, M6    y = 116.50 to 156.56
-east   ``out_valid``, ``out_ready``, ``out_data[63:0]``           66     M4, M6    y = 103.02 to 158.35
-north  ``hclk``, ``hresetn`` and the AHB-Lite ports               88     M5, M7    x = 208.04 to 215.95
-south  ``clk``, ``rst_n``, ``scan_en``, ``scan_in[8:0]``,         21     M5, M7    x = 208.04 to 215.95
+west   ``in_valid``, ``in_ready``, ``in_data[511:0]``             514    M4, M6    y = 116.74 to 156.83
+east   ``out_valid``, ``out_ready``, ``out_data[63:0]``           66     M4, M6    y = 103.01 to 158.24
+north  ``hclk``, ``hresetn`` and the AHB-Lite ports               88     M3, M5    x = 208.01 to 215.95
+south  ``clk``, ``rst_n``, ``scan_en``, ``scan_in[8:0]``,         21     M3, M5    x = 208.01 to 215.93
        ``scan_out[8:0]``
 =====  =========================================================  =====  ========  ===================
 
@@ -152,7 +155,7 @@ Reset sequence
 At power-up the chip should:
 
 1. Start ``clk`` and ``hclk`` and hold ``rst_n`` and ``hresetn`` low.
-2. Keep ``rst_n`` low for at least 16 ``clk`` cycles (17 ns) and ``hresetn`` for
+2. Keep ``rst_n`` low for at least 16 ``clk`` cycles (15.1 ns) and ``hresetn`` for
    at least 4 ``hclk`` cycles (8 ns), with both clocks running.
 3. Release ``hresetn`` on an ``hclk`` edge, within the 1.0 ns input budget, and
    release ``rst_n`` at any time after its minimum length. The two may be
@@ -232,8 +235,8 @@ signed off):
 ======  =========
 corner  ``clk``
 ======  =========
-SS      0.250 ns
-TT      0.192 ns
+SS      0.249 ns
+TT      0.191 ns
 FF      0.159 ns
 ======  =========
 
@@ -252,13 +255,14 @@ IR-drop figures assume feed points where those cross the M7 straps:
   ... 240 um, in the block's coordinates.
 
 Static IR drop is shared between the levels, because their drops add. From the
-feed points down to the cells, the top's grid may drop 2.0 % of the 0.63 V supply
-(12.6 mV) and each slice's grid 1.0 % (6.3 mV), 3 % in all per rail. The drop
+feed points down to the cells, the top's grid may drop 2.0 % and each slice's grid
+1.0 %, 3 % in all per rail. The sign-off command takes these shares of the typical
+corner's 0.7 V, so they are 14 mV and 7 mV. The drop
 above M8 belongs to the chip. A chip grid with sparser M8 straps, or with other
 offsets, leaves these figures without a basis.
 
-The slice's grid drops 0.46 % (slice_signoff_5), and the top's 0.80 % on its worst
-rail (VSS, top_signoff_5), each within its share.
+The slice's grid drops 0.46 % (3.2 mV, slice_signoff_5), and the top's 0.80 % on its
+worst rail (5.6 mV on VSS, top_signoff_5), each within its share.
 
 The planning figures are 1.2 mW for each of the 64 slice banks and 3.5 mW for each
 of the four landing-buffer macros, 90.8 mW in all for the macros. The logic's power
@@ -291,6 +295,9 @@ chain    clock    flops                                  in all
 
 The lengths come from the scan shift simulation on the final databases
 (``build/ffm_slice/final.odb`` and ``build/ffm_top/final.odb``).
+Each level cuts its own chains within one flop. A top chain passes four slice
+chains of 430 or 431 flops, so the whole chains differ by up to five flops, and
+the longest sets the shift time.
 
 
 Revisions

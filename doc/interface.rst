@@ -674,7 +674,7 @@ to the registers. The order and overlap of the two resets do not matter.
 Minimum lengths
 ---------------
 
-``rst_n`` must be low for at least 16 ``clk`` cycles (17 ns):
+``rst_n`` must be low for at least 16 ``clk`` cycles (15.1 ns):
 
 * The synchronizer can shorten the low time seen inside by one cycle, so every
   core register is held in reset for at least 15 cycles.

@@ -30,3 +30,26 @@ the routing patches: its sign-off found 16,634 minimum-area markers on M2 and mo
 M3 to M5. Its bench also ran the revision A testbench, because the revision B sources
 had been copied before the bench patches were added. Both are fixed; this record is the
 second run (``eco1_3``).
+
+Later runs
+----------
+
+The stage ran twice more after fixes to the shared ECO scripts. ``eco1_4`` (flow
+``56aea73``) reconnects nets left without wires before its last routing pass.
+``eco1_5`` (flow ``78b59ef``) lifts the clock tree's non-default spacing rule from the
+nets whose wires stay, so that the router leaves them alone, and restores it on those
+133 nets before the database is written. It is the revision B slice of release 1.0,
+which release_run_3 rebuilt byte for byte:
+
+=========================  ============================  ============================
+figure                     eco1_3 (eco1_signoff_1)       eco1_5 (eco1_signoff_3)
+=========================  ============================  ============================
+cells added (bound 228)    216 (195 patch, 21 repair)    216 (195 patch, 21 repair)
+setup, SS                  +42.9 ps                      +42.3 ps
+hold, FF                   +5.6 ps                       +3.3 ps
+scan chains                432 and 433 flops             432 and 433 flops
+=========================  ============================  ============================
+
+The insertion delay of ``eco1_5`` is 0.2520, 0.1935 and 0.1607 ns at SS, TT and FF
+(``clock_insertion.txt`` of the ECO build, handoff_B_1), 2 to 3 ps above the base's. The
+top of revision B is timed with these views.

@@ -12,17 +12,20 @@ four 64x256 macros, dispatcher, merger, registers and clock crossings).
 
 ![Routed top (top_eco_5, made by scripts/layout_picture.py): four slices (R0, MY, MX, R180) around the spine, landing-buffer macros at its ends, top logic between them](doc/images/ffm_top_routed.png)
 
-**Release 1.0, not signed off.** Release 1.0 is the commit that carries this README (tag `v1.0`).
-Its figures come from one `make signoff` from a clean checkout of commit `d0f9efd`
-(release_run_3, `runs/release_run_3.rst`), which built both levels of both revisions to
-GDS and ran the signoff command and the own checks on each; later commits change only
-this README and `runs/`. Both slices read SIGNOFF PASS (`ffm_slice`, `ffm_slice_eco1`).
-Both tops read SIGNOFF OPEN (`ffm_top`, `ffm_top_eco2`): every check passes but DRC,
-whose only rule, M4.W.3, is a fault of the command (a `tool:` row, below). The own checks
-pass except the top's register-tree spread, 62.8 ps against 30 ps in both revisions,
-which three attempts did not close. Both open items stand in `signoff/pending`.
+**Release 1.0, not signed off.** Release 1.0 is tag `v1.0` (commit `15fdbfb`). Its
+figures come from one `make signoff` from a clean checkout of commit `d0f9efd`
+(release_run_3, recorded in `runs/release_run_3.rst`). That run built both levels of
+both revisions to GDS and ran the signoff command and the own checks on each. Later
+commits change documents, run records and own checks only, and no build stage reads
+them. Both slices read SIGNOFF PASS (`ffm_slice`, `ffm_slice_eco1`). Both tops read
+SIGNOFF OPEN (`ffm_top`, `ffm_top_eco2`), because DRC fails on one rule of its deck,
+M4.W.3, which is a fault of the command (a `tool:` row, below). Every other check
+passes. Every own check that ran passes but the top's register-tree spread, 62.8 ps
+against 30 ps in both revisions, which three attempts did not close. The run record
+lists which own checks ran on each revision. Both open items stand in
+`signoff/pending`.
 
-RTL freeze: commit `7d5c243`. After it, an RTL change needs a reason from a report,
+The RTL was frozen at commit `7d5c243`. After it, an RTL change needs a reason from a report,
 a review finding or a failing test. Since then the top's RTL chains `scan_in[7:0]`
 through the four slices, because the equivalence check and the RTL comparison found
 the slices' scan inputs tied low in the RTL but driven by the chains in the netlist.
@@ -43,7 +46,7 @@ derate) and are estimates, as are power and IR drop.
 | core clock, slice | 0.943 ns, no negative slack, both modes, every corner | setup +43.7 ps, hold +5.2 ps, shift setup +5.7 ns | setup +42.3 ps, hold +3.3 ps |
 | core clock, top | as above | setup +31.7 ps, hold +8.3 ps | setup +31.6 ps, hold +8.3 ps |
 | flat timing across the levels (own check) | no negative slack | setup +31.7 ps, hold +8.1 ps | setup +31.6 ps, hold +1.8 ps |
-| port-register skew | within 47.15 ps of the mean arrival | slice 35.5 ps, top 20.6 ps | slice 38.2 ps, top 20.6 ps |
+| port-register skew, mode `func` | within 47.15 ps of the mean arrival | slice 31.2 ps, top 20.6 ps | slice 32.2 ps, top 20.6 ps |
 | clock-pin slew at TT | 60 ps | slice 27.1 ps, top 46.4 ps | slice 36.1 ps, top 46.4 ps |
 | top register tree (own target) | within 30 ps at SS | missed: 62.8 ps over 2,348 registers | missed: 62.8 ps over 2,349 registers |
 | data slew | 320 ps | met at both levels | met at both levels |
@@ -64,8 +67,16 @@ derate) and are estimates, as are power and IR drop.
 
 The scan, SLVT, flat-timing and register-tree rows are the own checks (`make checks`,
 `make signoff-checks-b`), run on the final databases and the signoff command's
-extractions. Utilization, channels, outline and reserved tracks were measured on revision
-A; the ECOs keep placement, outline and grid frozen, which the revision B sign-off checks.
+extractions. Utilization (46.15 % placed, 48.4 % routed with the tree and repair
+buffers), channels, outline and reserved tracks were measured on revision A. The
+revision B sign-off holds ports, pins, outline, placement and the clock tree to the
+base, and the own check `make check-grid-frozen-slice check-grid-frozen-top` finds every
+supply wire, via and pin shape of both ECO databases as in the base (run grid_frozen_1).
+
+The signoff command's DRC runs the kit's deck on a sample of windows (47 of the
+slice's 231, 233 of the top's 1,161), and its LVS traces the GDS's metal and vias to
+the cells' pins without extracting devices, since the kit has no LVS deck. At the top
+the slices are traced to their pins and not inside.
 
 ## What is closed and what is open
 
@@ -73,7 +84,8 @@ Closed: the specification and interface (`doc/`), the reference model and its
 generated cases, the full-size RTL of both levels (frozen), both self-checking
 benches with coverage and mutants, constraints by mode (`func`, `shift`), synthesis,
 scan insertion, stitching and reordering by clock leaf, floorplans, power grids
-(the top's M7 grid over the slices brought its drop from 11.0 % to 0.80 %),
+(the top's M7 grid over the slices brought its drop from 11.0 % in top_signoff_2 to
+0.80 %),
 placement, clock trees and routing to GDS at both levels, both ECOs on the frozen
 databases with their sign-off, the hand-off views of both revisions (`make handoff`,
 runs handoff_A_1 and handoff_B_1), and the own checks in the table.
@@ -81,10 +93,11 @@ runs handoff_A_1 and handoff_B_1), and the own checks in the table.
 Open, each a row in `signoff/pending`:
 
 - The top's register tree spreads 62.8 ps at SS against the 30 ps target (own check),
-  in both revisions, after three attempts (106, 66.8 and 62.8 ps). The ingress groups
-  are clocked 12 ps early on purpose, and the east landing buffer's and the
-  dispatcher's east bus registers sit at the late end behind gates 100 um or more
-  from them. Port-register skew, hold and setup pass at every corner.
+  in both revisions, after three attempts. They gave 106 ps (top_cts_4), 66.8 ps
+  (clock_tree_1) and 62.8 ps (top_signoff_5). The ingress groups are clocked 12 ps
+  early on purpose (clock_tree_1). The registers at the late end are those of the
+  east landing buffer and the dispatcher's east bus, whose clock gates sit 100 um or
+  more away. Port-register skew, hold and setup pass at every corner.
 - The top's DRC reads the slices' banks without their LEF pins, so the slice grid's
   pads on them break M4.W.3 (a `tool:` row at `ffm_top` and `ffm_top_eco2`). Every
   marker lies on a bank pin (`make check-bank-pin-markers`, and in
@@ -95,16 +108,32 @@ Weaknesses that pass their checks:
 
 - Hold margin in revision B's slices is thin: +3.3 ps in the slice's sign-off and
   +1.8 ps in flat timing, on scan inputs of registers that ECO 1 added.
-- Hold buffers of the top: 2,140 after the tree and 284 at global route (4,847 and
-  about 5,200 in all before), 64 % of them on the ingress data inputs; by class in
-  `runs/top_clock_regions.rst`.
+- The top's chains 0 to 7 hold 2,013 to 2,018 flops (2,021 to 2,026 in revision B).
+  Each level cuts its own chains within one flop, but a top chain passes four slice
+  chains of 430 or 431 flops, so the whole chains differ by up to five. The longest
+  sets the shift time, about 0.1 % over an even split.
+- The top holds 2,140 hold buffers from the tree stage and 284 from global route
+  (top_cts_8), against 4,847 and 957 before the tree was redesigned (top_cts_4,
+  top_route_1). Of the 2,140, 64 % delay the ingress data inputs. The counts by class
+  are in `runs/top_clock_regions.rst`.
 
-The mutants that survive change nothing that the specification lets a port show:
-the order FIFO's pointer wrap bit and the merger's skid-room term (candidates go
-to slices strictly in rotation), the handshake copy's load enable (zero-delay
-simulation cannot show a torn capture), and a lane's product valid flag without
-reset (the stages before it clear it during any reset of two cycles or more). On
-the revision B bench of the top, control mutant 100 (`beat_valid` stuck at 1 where the
+The bench misses these mutants, each for the reason given:
+
+- The order FIFO's write-pointer wrap bit stuck at 0 (top). Only the bypass for a push
+  into an empty FIFO reads it, and the entry that the head then takes instead was
+  written 64 candidates earlier. Candidates go to the slices in strict rotation, so
+  that entry names the same slice.
+- The merger's skid-room term with `!skid_empty` stuck at 1 (top). The merger then
+  waits a cycle longer before it takes a result while another is on its way into an
+  empty skid buffer. Results come a cycle later, with the same values and order, and
+  the specification leaves their latency free.
+- The handshake copy's load enable inverted (top). The copy then follows the live
+  value in every cycle but one, so a capture takes a newer value. Zero-delay
+  simulation cannot show the torn capture that this would allow in silicon.
+- A lane's product valid flag without reset (slice). The stages before it clear it
+  during any reset of two cycles or more.
+
+On the revision B bench of the top, control mutant 100 (`beat_valid` stuck at 1 where the
 slot manager loads `group_slot_q`) survives: the base run proved it equivalent, since
 that register is read only after the next valid first beat loads it again, but the
 revision B run did not decide it (`runs/eco2_top.rst`).
@@ -123,10 +152,11 @@ Each has its own sign-off configuration (`signoff/ffm_slice_eco1.toml`,
 
 | revision B item | bound | measured | run |
 |---|---|---|---|
-| ECO 1 cells | at most 1 % of 22,838 (228) added or moved | 216 added (195 of the patch with 17 registers, 21 repair cells), none moved | eco1_5 |
-| ECO 2 cells | at most 1 % of 8,239 (82) added or moved | 56 added (1 register), 44 gates removed, none moved, no repair cell | eco2_6 |
-| equivalence | each ECO proved equivalent to its changed RTL | proved against the resynthesized patched RTL: slice 3,460 registers, 59 outputs and 688 macro inputs; top 2,509 registers, 100 outputs and 3,168 macro inputs | release_run_3 |
-| frozen items | ports, pins, outline, placement, clock tree, grid | unchanged at both levels but the named ECO cells | release_run_3 |
+| ECO 1 cells | at most 1 % of the first synthesis, 22,838 cells (228), added or moved | 216 added (195 of the patch with 17 registers, 21 repair cells), none moved | eco1_5 |
+| ECO 2 cells | at most 1 % of the first synthesis, 8,239 cells (82), added or moved | 56 added (1 register), 44 gates removed, none moved, no repair cell | eco2_6 |
+| equivalence, ECO database to the patched netlist | each ECO proven equivalent to its changed RTL | proved with `scan_en` at 0: slice 3,460 registers, 59 outputs and 688 macro inputs; top 2,509 registers, 100 outputs and 3,168 macro inputs | release_run_3 |
+| equivalence, patched netlist to the patched RTL | as above | proved with `scan_en` at 0, the top in full, the slice but for 20 of 11,390 compare points (lane operand selects), which matched in 64 random runs of 20,000 cycles | release_run_3 |
+| frozen items | ports, pins, outline, placement, clock tree, grid | unchanged at both levels but the named ECO cells; grid by the own check | release_run_3, grid_frozen_1 |
 
 Records: `runs/eco1_slice.rst`, `runs/eco2_top.rst`.
 
@@ -142,10 +172,10 @@ project's sign-off.
 | `make slice`, `make slice-place`, `make slice-cts`, ... | the slice's flow and its views (LEF, Liberty a corner per session, GDS, netlist, SPEF, SDC) under `build/ffm_slice` |
 | `make top`, `make top-place`, `make top-cts`, ... | the top's flow on the slice's views under `build/ffm_top`, with the ECO on the routed database in its final stage |
 | `make eco1`, `make eco2` | revision B: ECO 1 on the routed slice, ECO 2 on the routed top with the ECO 1 slice, under `build/eco` |
-| `make signoff` | both levels of both revisions from a clean checkout to GDS, `signoff run` at each, then the own checks on the final databases; each level's signoff run overlaps the next build; about five hours at four threads |
+| `make signoff` | both levels of both revisions from a clean checkout to GDS, `signoff run` at each, then the own checks on the final databases. Each level's signoff run overlaps the next build. It takes about five hours at four threads. |
 | `make handoff REVISION=A` (or `B`) | hand-off views of each level: GDS, LEF, Liberty and SPEF at each corner, netlist, stand-alone SDC for each mode |
 | `make checks` | the own checks: four-state reset check, lane bench, model tests, scan shift, flat timing, register-tree spread, SLVT, utilization, channels |
-| `make signoff-checks-b` | the own checks of revision B: scan shift, flat timing, register-tree spread, SLVT and the bank-pin markers of its top's DRC |
+| `make signoff-checks-b` | the own checks of revision B: scan shift, flat timing, register-tree spread, SLVT, the bank-pin markers of its top's DRC, and each ECO database's supply grid against its base |
 | `make ci` | what CI runs (`.ci/run`): function checks of both levels, the slice through placement with its floorplan check, and `signoff --early` at both levels |
 | `signoff run signoff/ffm_slice.toml` | the full sign-off of a level (from the project root) |
 
