@@ -426,20 +426,20 @@ revision B databases of runs eco1_5 and eco2_6 (run handoff_B_1).
 What the chip must guarantee
 ============================
 
-* Feed points. M8 straps of each rail every 40 um at the offsets in section
-  Power.
-* Resets. ``rst_n`` low for at least 16 ``clk`` cycles and ``hresetn`` low for at
-  least 4 ``hclk`` cycles, with the clocks running. ``hresetn`` released on an
-  ``hclk`` edge within the 1.0 ns budget.
+* Feed points. The chip must run an M8 strap of each rail every 40 um, at the
+  offsets in section Power.
+* Resets. ``rst_n`` must be low for at least 16 ``clk`` cycles and ``hresetn`` for
+  at least 4 ``hclk`` cycles, with the clocks running, and ``hresetn`` must be
+  released on an ``hclk`` edge within the 1.0 ns budget.
 * AHB-Lite. Only aligned 32-bit accesses (``hsize`` = 2) are defined. ``hready``
   comes from the bus, as for any AHB-Lite slave. The slave never inserts wait
   states and never answers with an error, and the block has no ``hburst``,
   ``hprot`` or ``hmastlock`` ports. The block decodes ``haddr[11:0]`` within its
   4 KB window, and ``hsel`` comes from the chip's decoder.
-* Ingress stream. Well-formed groups of eight beats, consecutive groups with
-  different ids, each candidate after its request, and a request group first
-  after every core reset. A malformed stream is dropped group by group and
+* Ingress stream. The gather engine must send well-formed groups of eight beats,
+  consecutive groups with different ids, each candidate after its request, and a
+  request group first after every core reset. A malformed stream is dropped group by group and
   flagged in ERROR, never scored wrongly.
 * Results. The consumer may hold ``out_ready`` low for any time. The block then
   stops taking beats, and nothing is lost.
-* Scan. ``scan_en`` held at 0 in functional operation.
+* Scan. ``scan_en`` must be held at 0 in functional operation.
