@@ -66,3 +66,9 @@ checks_b_3,ffm_top+ffm_slice,own checks,-0.0007,-0.0007,+0.0018,,,,"make signoff
 checks_b_4,ffm_top+ffm_slice,own checks,+0.0316,0,+0.0018,,,,"flat timing with the port references of the top's own session (scripts/flat_timing_ports.tcl): PASS setup +31.6 ps SS, hold +1.8 ps FF; revision A on the same script +31.7/+8.1 ps; clock tree 62.8 ps (listed), everything else PASS"
 release_run_3,ffm_slice+ffm_top,sign-off,+0.0317,,+0.0083,,,,"make signoff of both revisions from a clean clone of d0f9efd (5 h 19 min at four threads): all four databases byte-identical to the build tree's; SIGNOFF PASS ffm_slice (29), SIGNOFF OPEN ffm_top (29, only the M4.W.3 tool row), SIGNOFF PASS ffm_slice_eco1 (30), SIGNOFF OPEN ffm_top_eco2 (30, only the M4.W.3 tool row); own checks of both revisions pass but check-clock-tree (62.8 ps, listed); flat timing +31.7/+8.1 ps (A), +31.6/+1.8 ps (B)"
 grid_frozen_1,ffm_slice+ffm_top,own checks,,,,,,,"make check-grid-frozen-slice check-grid-frozen-top on the build tree's final databases, byte-identical to release_run_3's: PASS at both levels, every supply wire, via and pin shape of eco1_5 and eco2_6 as in its base (slice VDD 41,572 and VSS 41,143 shapes, top 65,510 and 65,012); tests/faults/run_faults.sh: the check fails on a slice with one M5 VDD strap added, and every other own check on its bad input"
+drc_retry_1,ffm_top,sign-off,,,,,6638,,"signoff run --only drc on the final top (signoff 1.6d, default draw): the tool row reads as before, 6,638 M4.W.3 markers on the slices' bank pins"
+review_drc_1,ffm_slice+ffm_top,sign-off,,,,,,,"other DRC window draws (--seed) on the revision A databases: slice seeds 2 to 5 PASS (about 98 distinct of 231 windows with the default draw); top seed 2 only M4.W.3 (4,846 markers, all 6,062 window markers on bank pins); runs/review_draws.rst"
+review_mutants_1,ffm_slice+ffm_top,sign-off,,,,,,,"mutant draw seed 2: top 26/30 and 19/20, slice 30/30 and 19/20; top mutant 13 (request-slot count) a gap in the bench, the other survivors equivalent; runs/review_draws.rst"
+review_mutants_2,ffm_top,sign-off,,,,,,,"mutant draw seed 2 on the bench with the request-slot check (8c6bfe1): 27/30 and 19/20, mutant 13 caught"
+top_signoff_6,ffm_top,sign-off,+0.0317,,+0.0083,0,6638,2105,"full signoff run with --record on the new bench (8c6bfe1): SIGNOFF OPEN ffm_top, 28 passed, only the M4.W.3 tool row open; figures as release_run_3; mutants 27/30 and 20/20"
+eco2_signoff_2,ffm_top,sign-off,+0.0316,,+0.0083,0,6638,2107,"full signoff run of ffm_top_eco2 with --record on the new bench (8c6bfe1): SIGNOFF OPEN, 29 passed, only the M4.W.3 tool row open; figures as release_run_3; mutants 27/30 and 19/20"

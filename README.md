@@ -16,8 +16,9 @@ four 64x256 macros, dispatcher, merger, registers and clock crossings).
 figures come from one `make signoff` from a clean checkout of commit `d0f9efd`
 (release_run_3, recorded in `runs/release_run_3.rst`). That run built both levels of
 both revisions to GDS and ran the signoff command and the own checks on each. Later
-commits change documents, run records and own checks only, and no build stage reads
-them. Both slices read SIGNOFF PASS (`ffm_slice`, `ffm_slice_eco1`). Both tops read
+commits change documents, run records, own checks and the top's bench, and no build
+stage reads them. Both tops were signed again on the new bench at commit `8c6bfe1`
+(top_signoff_6, eco2_signoff_2), with the same verdicts and figures. Both slices read SIGNOFF PASS (`ffm_slice`, `ffm_slice_eco1`). Both tops read
 SIGNOFF OPEN (`ffm_top`, `ffm_top_eco2`), because DRC fails on one rule of its deck,
 M4.W.3, which is a fault of the command (a `tool:` row, below). Every other check
 passes. Every own check that ran passes but the top's register-tree spread, 62.8 ps
@@ -76,7 +77,10 @@ supply wire, via and pin shape of both ECO databases as in the base (run grid_fr
 The signoff command's DRC runs the kit's deck on a sample of windows (47 of the
 slice's 231, 233 of the top's 1,161), and its LVS traces the GDS's metal and vias to
 the cells' pins without extracting devices, since the kit has no LVS deck. At the top
-the slices are traced to their pins and not inside.
+the slices are traced to their pins and not inside. Other draws of windows and mutants
+(review_drc_1, review_mutants_1, `runs/review_draws.rst`) found no DRC marker beyond the
+M4.W.3 tool row, in about 98 of the slice's windows and 233 more of the top's, and one
+gap in the top's bench, which is now closed.
 
 ## What is closed and what is open
 
@@ -117,7 +121,7 @@ Weaknesses that pass their checks:
   top_route_1). Of the 2,140, 64 % delay the ingress data inputs. The counts by class
   are in `runs/top_clock_regions.rst`.
 
-The bench misses these mutants, each for the reason given:
+The bench misses these mutants of the default draw, each for the reason given:
 
 - The order FIFO's write-pointer wrap bit stuck at 0 (top). Only the bypass for a push
   into an empty FIFO reads it, and the entry that the head then takes instead was
@@ -136,7 +140,13 @@ The bench misses these mutants, each for the reason given:
 On the revision B bench of the top, control mutant 100 (`beat_valid` stuck at 1 where the
 slot manager loads `group_slot_q`) survives: the base run proved it equivalent, since
 that register is read only after the next valid first beat loads it again, but the
-revision B run did not decide it (`runs/eco2_top.rst`).
+revision B run did not decide it (`runs/eco2_top.rst`). A draw with another seed
+(review_mutants_1) found a mutant that the top's bench missed, a request slot whose
+candidate count wraps when a candidate joins in the cycle another leaves. Each case
+began with a core reset, which freed the slot again. The stall test now sends three
+short requests after each phase and case, which need every request slot back, and
+catches it (review_mutants_2). That draw's other survivors are equivalent, for the
+reasons in the record.
 
 ## Revision B
 
