@@ -81,6 +81,19 @@ the logic, mutant 13 among them, and 19 of 20 of the control logic. The survivor
 the four equivalent ones in the table. The default draw on the new bench is in the
 sign-off runs below.
 
+The slice's bench had the same gap, for another reason. With the mutant put in the
+slot manager's source by hand (every slice, both request slots), all four slice tests
+passed, because in none of them did a result leave in the cycle in which a candidate of
+the same request started. The slice's random test now lets a result leave as a candidate
+group starts in about half of its rounds (``pop_on_start`` in ``tb/ffm_slice_tb.sv``), and
+counts those pops, failing if there are none:
+
+.. code-block:: text
+
+   no mutant:  random: 3 results left as a candidate group started
+               BENCH PASS
+   mutant:     BENCH FAIL cycle 10591: credit_req while 2 candidates of the earlier request are in the slice
+
 Sign-off on the new bench
 -------------------------
 
@@ -97,4 +110,17 @@ The record check of a ``--record`` run writes and does not compare, so each run 
 one check fewer than release_run_3. ``runs/signoff.csv`` came out unchanged. The bench,
 its gate-level runs, coverage (100 % of lines and branches) and the default mutant draw
 (27 of 30 and 20 of 20 for revision A, 27 of 30 and 19 of 20 for revision B) pass as
-before. The slice's bench did not change and its sign-off was not run again.
+before. Both slices were then signed again on their new bench at commit ``cbabf6c``
+(slice_signoff_6 and eco1_signoff_4, full runs with ``--record``), again with the verdicts
+and recorded figures of release_run_3:
+
+.. code-block:: text
+
+   SIGNOFF PASS ffm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ffm_slice_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The default mutant draw of revision B's slice now reads 30 of 30 and 18 of 20, where
+eco1_signoff_3 read 20 of 20. Its control mutants 95 and 98 were set aside by the
+command's rule there and survive here. They are the lane's product valid flag without
+reset, the same change as the base's survivors 94 and 97, and equivalent for the same
+reason: the stages before the flag clear it during any reset of two cycles or more.

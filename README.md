@@ -16,9 +16,10 @@ four 64x256 macros, dispatcher, merger, registers and clock crossings).
 figures come from one `make signoff` from a clean checkout of commit `d0f9efd`
 (release_run_3, recorded in `runs/release_run_3.rst`). That run built both levels of
 both revisions to GDS and ran the signoff command and the own checks on each. Later
-commits change documents, run records, own checks and the top's bench, and no build
-stage reads them. Both tops were signed again on the new bench at commit `8c6bfe1`
-(top_signoff_6, eco2_signoff_2), with the same verdicts and figures. Both slices read SIGNOFF PASS (`ffm_slice`, `ffm_slice_eco1`). Both tops read
+commits change documents, run records, own checks and the benches, and no build stage
+reads them. Every level was signed again on the new benches, the tops at commit
+`8c6bfe1` (top_signoff_6, eco2_signoff_2) and the slices at `cbabf6c` (slice_signoff_6,
+eco1_signoff_4), with the same verdicts and recorded figures. Both slices read SIGNOFF PASS (`ffm_slice`, `ffm_slice_eco1`). Both tops read
 SIGNOFF OPEN (`ffm_top`, `ffm_top_eco2`), because DRC fails on one rule of its deck,
 M4.W.3, which is a fault of the command (a `tool:` row, below). Every other check
 passes. Every own check that ran passes but the top's register-tree spread, 62.8 ps
@@ -64,7 +65,7 @@ derate) and are estimates, as are power and IR drop.
 | SLVT share | at most 35 % | slice 21.8 %, top 3.7 % | slice 21.8 %, top 3.7 % |
 | scan | full scan, slice 8 chains, top 9 | slice 8 x 430-431 flops; top chains 0-7 of 2,013 to 2,018 flops through all four slices, chain 8 of 160 | slice 8 x 432-433; top chains 0-7 of 2,021 to 2,026, chain 8 of 160 |
 | coverage | 90 % lines and branches | 100 % and 100 % at both levels | 100 % and 100 % at both levels |
-| mutants | 26 of 30 and 14 of 20 | slice 30/30 and 18/20, top 27/30 and 20/20 | slice 30/30 and 20/20, top 27/30 and 19/20 |
+| mutants | 26 of 30 and 14 of 20 | slice 30/30 and 18/20, top 27/30 and 20/20 | slice 30/30 and 18/20 (eco1_signoff_4), top 27/30 and 19/20 |
 
 The scan, SLVT, flat-timing and register-tree rows are the own checks (`make checks`,
 `make signoff-checks-b`), run on the final databases and the signoff command's
@@ -80,7 +81,7 @@ the cells' pins without extracting devices, since the kit has no LVS deck. At th
 the slices are traced to their pins and not inside. Other draws of windows and mutants
 (review_drc_1, review_mutants_1, `runs/review_draws.rst`) found no DRC marker beyond the
 M4.W.3 tool row, in about 98 of the slice's windows and 233 more of the top's, and one
-gap in the top's bench, which is now closed.
+gap in the benches, which is now closed.
 
 ## What is closed and what is open
 
@@ -145,8 +146,9 @@ revision B run did not decide it (`runs/eco2_top.rst`). A draw with another seed
 candidate count wraps when a candidate joins in the cycle another leaves. Each case
 began with a core reset, which freed the slot again. The stall test now sends three
 short requests after each phase and case, which need every request slot back, and
-catches it (review_mutants_2). That draw's other survivors are equivalent, for the
-reasons in the record.
+catches it (review_mutants_2). The slice's bench never made that cycle at all, and its
+random test now does (slice_signoff_6). That draw's other survivors are equivalent, for
+the reasons in the record.
 
 ## Revision B
 
