@@ -16,12 +16,13 @@ level       seeds         windows                           result
 ==========  ============  ================================  =================================
 ffm_slice   2, 3, 4, 5    4 x 47, about 98 distinct of 231  PASS in each, 0 markers judged
                           with the sign-off's draw
-ffm_top     2             233                               M4.W.3 only (4,846 markers, all on the slices' bank pins), nothing else judged
+ffm_top     2             233, about 350 distinct of 1,161  M4.W.3 only (4,846 markers, all
+                          with the sign-off's draw          on the slices' bank pins)
 ==========  ============  ================================  =================================
 
-The draws overlap, so five of them cover about 98 windows of the slice, counted by the
-position of each window's layout. No draw found a marker outside the rules that stock
-blocks break too, but for M4.W.3 at the top. There the stand-in check
+The draws overlap, so five of them cover about 98 windows of the slice and two of them
+about 350 of the top, counted by the position of each window's layout. No draw found a
+marker outside the rules that stock blocks break too, but for M4.W.3 at the top. There the stand-in check
 (``scripts/check_bank_pin_markers.py`` on the draw's folder) found all 6,062 markers of
 the windows' files on bank pins, as in the default draw.
 

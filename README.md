@@ -80,7 +80,7 @@ slice's 231, 233 of the top's 1,161), and its LVS traces the GDS's metal and via
 the cells' pins without extracting devices, since the kit has no LVS deck. At the top
 the slices are traced to their pins and not inside. Other draws of windows and mutants
 (review_drc_1, review_mutants_1, `runs/review_draws.rst`) found no DRC marker beyond the
-M4.W.3 tool row, in about 98 of the slice's windows and 233 more of the top's, and one
+M4.W.3 tool row, in about 98 of the slice's 231 windows and 350 of the top's 1,161, and one
 gap in the benches, which is now closed.
 
 ## What is closed and what is open
