@@ -95,6 +95,32 @@ counts those pops, failing if there are none:
                BENCH PASS
    mutant:     BENCH FAIL cycle 10591: credit_req while 2 candidates of the earlier request are in the slice
 
+Further draws on the new benches (review_mutants_3) found no other gap:
+
+================  ===========  ===========  ============================================
+configuration     seed         caught       survivors and why they are equivalent
+================  ===========  ===========  ============================================
+ffm_top           3            27/30 18/20  4: the ingress occupancy's bit 1 stuck at 1
+                                            lowers ``in_ready`` up to two beats early,
+                                            and the specification asks only for room for
+                                            the beats in flight. 12: bit 3 of the order
+                                            FIFO's bypass compare; entries 8 apart name
+                                            the same slice in strict rotation. 21: bit 31
+                                            of RESULTS, which no run of under 2^31 results
+                                            reaches. 91: ``hrdata`` loaded outside a read's
+                                            data phase, where AHB-Lite leaves it free.
+                                            108: the control crossing's request without the
+                                            core reset; the handshake goes on from where
+                                            it was and the captured value stays within one
+                                            round trip of CONTROL.
+ffm_slice         3            30/30 19/20  104: one bank's write enable stuck at 1 in bank
+                                            6, whose words are each read once after they
+                                            are written, so the overwrite after a read is
+                                            never read back
+ffm_top_eco2      2            27/30 19/20  0, 16, 31 and 110, as for the top's seed 2
+ffm_slice_eco1    2            30/30 19/20  109, as the slice's 105
+================  ===========  ===========  ============================================
+
 Sign-off on the new bench
 -------------------------
 
