@@ -19,13 +19,13 @@ both revisions to GDS and ran the signoff command and the own checks on each. La
 commits change documents, run records, own checks and the benches, and no build stage
 reads them. Every level was signed again on the new benches, the tops at commit
 `8c6bfe1` (top_signoff_6, eco2_signoff_2) and the slices at `cbabf6c` (slice_signoff_6,
-eco1_signoff_4), with the same verdicts and recorded figures. Both slices read SIGNOFF PASS (`ffm_slice`, `ffm_slice_eco1`). Both tops read
-SIGNOFF OPEN (`ffm_top`, `ffm_top_eco2`), because DRC fails on one rule of its deck,
-M4.W.3, which is a fault of the command (a `tool:` row, below). Every other check
-passes. Every own check that ran passes but the top's register-tree spread, 62.8 ps
-against 30 ps in both revisions, which three attempts did not close. The run record
-lists which own checks ran on each revision. Both open items stand in
-`signoff/pending`.
+eco1_signoff_4), with the same verdicts and recorded figures. Both slices read SIGNOFF
+PASS (`ffm_slice`, `ffm_slice_eco1`). Both tops read SIGNOFF OPEN (`ffm_top`,
+`ffm_top_eco2`), because DRC fails on one rule of its deck, M4.W.3, which is a fault of
+the command (a `tool:` row, below). Every other check passes. Every own check that ran
+passes but the top's register-tree spread, 62.8 ps against 30 ps in both revisions,
+which three attempts did not close. The run record lists which own checks ran on each
+revision. Both open items stand in `signoff/pending`.
 
 The RTL was frozen at commit `7d5c243`. After it, an RTL change needs a reason from a report,
 a review finding or a failing test. Since then the top's RTL chains `scan_in[7:0]`
@@ -75,14 +75,14 @@ revision B sign-off holds ports, pins, outline, placement and the clock tree to 
 base, and the own check `make check-grid-frozen-slice check-grid-frozen-top` finds every
 supply wire, via and pin shape of both ECO databases as in the base (run grid_frozen_1).
 
-The signoff command's DRC runs the kit's deck on a sample of windows (47 of the
-slice's 231, 233 of the top's 1,161), and its LVS traces the GDS's metal and vias to
-the cells' pins without extracting devices, since the kit has no LVS deck. At the top
-the slices are traced to their pins and not inside. Other draws of windows and mutants
+The signoff command's DRC runs the kit's deck on a sample of windows (47 of the slice's
+231, 233 of the top's 1,161), and its LVS traces the GDS's metal and vias to the cells'
+pins without extracting devices, since the kit has no LVS deck. At the top the slices
+are traced to their pins and not inside. Other draws of windows and mutants
 (review_drc_1, review_mutants_1, `runs/review_draws.rst`) found no DRC marker beyond the
-M4.W.3 tool row, in about 98 of the slice's 231 windows and 350 of the top's 1,161, and one
-gap in the benches, which is now closed. Four further mutant draws on the new benches
-found no other (review_mutants_3).
+M4.W.3 tool row, in about 98 of the slice's 231 windows and 350 of the top's 1,161, and
+one gap in the benches, which is now closed. Four further mutant draws on the new
+benches found no other (review_mutants_3).
 
 ## What is closed and what is open
 
@@ -91,8 +91,7 @@ generated cases, the full-size RTL of both levels (frozen), both self-checking
 benches with coverage and mutants, constraints by mode (`func`, `shift`), synthesis,
 scan insertion, stitching and reordering by clock leaf, floorplans, power grids
 (the top's M7 grid over the slices brought its drop from 11.0 % in top_signoff_2 to
-0.80 %),
-placement, clock trees and routing to GDS at both levels, both ECOs on the frozen
+0.80 %), placement, clock trees and routing to GDS at both levels, both ECOs on the frozen
 databases with their sign-off, the hand-off views of both revisions (`make handoff`,
 runs handoff_A_1 and handoff_B_1), and the own checks in the table.
 
