@@ -16,8 +16,8 @@ four 64x256 macros, dispatcher, merger, registers and clock crossings).
 figures come from one `make signoff` from a clean checkout of commit `d0f9efd`
 (release_run_3, recorded in `runs/release_run_3.rst`). That run built both levels of
 both revisions to GDS and ran the signoff command and the own checks on each. Later
-commits change documents, run records, own checks and the benches, and no build stage
-reads them. Every level was signed again on the new benches, the tops at commit
+commits change documents, run records, own checks and the benches, and none of them
+changes a database. Every level was signed again on the new benches, the tops at commit
 `8c6bfe1` (top_signoff_6, eco2_signoff_2) and the slices at `cbabf6c` (slice_signoff_6,
 eco1_signoff_4), with the same verdicts and recorded figures. Both slices read SIGNOFF
 PASS (`ffm_slice`, `ffm_slice_eco1`). Both tops read SIGNOFF OPEN (`ffm_top`,
