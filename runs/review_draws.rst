@@ -16,15 +16,17 @@ level       seeds         windows                           result
 ==========  ============  ================================  =================================
 ffm_slice   2, 3, 4, 5    4 x 47, about 98 distinct of 231  PASS in each, 0 markers judged
                           with the sign-off's draw
-ffm_top     2             233, about 350 distinct of 1,161  M4.W.3 only (4,846 markers, all
-                          with the sign-off's draw          on the slices' bank pins)
+ffm_top     2, 3, 4, 5    4 x 233, about 560 distinct of    M4.W.3 only (4,509 to 5,829
+                          1,161 with the sign-off's draw    markers a draw, all on the
+                                                            slices' bank pins)
 ==========  ============  ================================  =================================
 
-The draws overlap, so five of them cover about 98 windows of the slice and two of them
-about 350 of the top, counted by the position of each window's layout. No draw found a
+The draws overlap, so five of them cover about 98 windows of the slice and five of them
+about 560 of the top, counted by the position of each window's layout. No draw found a
 marker outside the rules that stock blocks break too, but for M4.W.3 at the top. There the stand-in check
-(``scripts/check_bank_pin_markers.py`` on the draw's folder) found all 6,062 markers of
-the windows' files on bank pins, as in the default draw.
+(``scripts/check_bank_pin_markers.py`` on the draw's folder) found every marker of the
+windows' files on bank pins in each draw (6,062, 7,292, 6,408 and 5,948), as in the
+default draw.
 
 We also ran the top's default draw again (drc_retry_1) to try the ``tool:`` row once more
 with the command at version 1.6d. It reads as before: 6,638 markers of M4.W.3, all on the

@@ -75,3 +75,4 @@ eco2_signoff_2,ffm_top,sign-off,+0.0316,,+0.0083,0,6638,2107,"full signoff run o
 slice_signoff_6,ffm_slice,sign-off,+0.0437,,+0.0052,0,0,3822,"full signoff run with --record on the slice bench whose random test pops as a candidate group starts (cbabf6c): SIGNOFF PASS ffm_slice, 28 passed; figures as release_run_3; mutants 30/30 and 18/20"
 eco1_signoff_4,ffm_slice,sign-off,+0.0423,,+0.0033,0,0,3846,"full signoff run of ffm_slice_eco1 with --record on the same bench (cbabf6c): SIGNOFF PASS, 29 passed; figures as release_run_3; mutants 30/30 and 18/20 (control 95 and 98, set aside in eco1_signoff_3, now survive: a lane's product valid flag without reset, as in the base)"
 review_mutants_3,ffm_slice+ffm_top,sign-off,,,,,,,"mutant draws on the new benches (6d72c05): top seed 3 27/30 18/20, slice seed 3 30/30 19/20, ffm_top_eco2 seed 2 27/30 19/20, ffm_slice_eco1 seed 2 30/30 19/20; every survivor equivalent (runs/review_draws.rst)"
+review_drc_2,ffm_top,sign-off,,,,,,,"top DRC window draws seeds 3 to 5 on the revision A database: M4.W.3 only in each (5,829, 5,067, 4,509 markers; stand-in check finds all window markers on bank pins); five draws cover about 560 of 1,161 windows"

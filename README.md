@@ -79,8 +79,8 @@ The signoff command's DRC runs the kit's deck on a sample of windows (47 of the 
 231, 233 of the top's 1,161), and its LVS traces the GDS's metal and vias to the cells'
 pins without extracting devices, since the kit has no LVS deck. At the top the slices
 are traced to their pins and not inside. Other draws of windows and mutants
-(review_drc_1, review_mutants_1, `runs/review_draws.rst`) found no DRC marker beyond the
-M4.W.3 tool row, in about 98 of the slice's 231 windows and 350 of the top's 1,161, and
+(review_drc_1, review_drc_2, review_mutants_1, `runs/review_draws.rst`) found no DRC marker beyond the
+M4.W.3 tool row, in about 98 of the slice's 231 windows and 560 of the top's 1,161, and
 one gap in the benches, which is now closed. Four further mutant draws on the new
 benches found no other (review_mutants_3).
 
