@@ -3,6 +3,7 @@
 module ffm_core_reset (
   input  logic       clk,
   input  logic       rst_n,
+  output logic       port_reset,
   output logic       reset_ingress,
   output logic       reset_framer,
   output logic       reset_dispatcher,
@@ -22,6 +23,11 @@ module ffm_core_reset (
     .async_in (rst_n),
     .sync_out (rst_n_sync)
   );
+
+  // The port registers (in_ready, out_valid) clear from the synchronizer itself, one edge
+  // ahead of the units behind them, so that no port takes a transfer at the edge at which
+  // those units take their reset values.
+  assign port_reset = !rst_n_sync;
 
   // One register per unit and per slice. They are kept apart so that each
   // can sit beside its own loads instead of one register spanning the spine.

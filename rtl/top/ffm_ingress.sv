@@ -3,6 +3,7 @@
 module ffm_ingress (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_reset,
   input  logic         enable,
   input  logic [7:0]   write_ptr,
   input  logic [7:0]   freed_ptr,
@@ -46,7 +47,7 @@ module ffm_ingress (
   assign occupancy = write_ptr - freed_ptr;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset | port_reset)
       in_ready <= 1'b0;
     else
       in_ready <= enable & (occupancy <= READY_LIMIT);

@@ -4,6 +4,7 @@
 module ffm_result_skid (
   input  logic        clk,
   input  logic        reset,
+  input  logic        port_reset,
   input  logic        scan_en,
   input  logic        push,
   input  logic [55:0] push_result,
@@ -40,7 +41,7 @@ module ffm_result_skid (
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset | port_reset)
       out_valid <= 1'b0;
     else if (output_free)
       out_valid <= spare_valid | push;

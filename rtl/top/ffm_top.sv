@@ -35,6 +35,7 @@ module ffm_top (
   localparam logic [3:0] SLICE_LANES = 4'd4;
 
   // Resets
+  logic         port_reset;
   logic         reset_ingress;
   logic         reset_framer;
   logic         reset_dispatcher;
@@ -114,6 +115,7 @@ module ffm_top (
   ffm_core_reset u_core_reset (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .port_reset            (port_reset),
     .reset_ingress         (reset_ingress),
     .reset_framer          (reset_framer),
     .reset_dispatcher      (reset_dispatcher),
@@ -130,6 +132,7 @@ module ffm_top (
   ffm_ingress u_ingress (
     .clk        (clk),
     .reset      (reset_ingress),
+    .port_reset (port_reset),
     .enable     (control_core[0]),
     .write_ptr  (write_ptr),
     .freed_ptr  (freed_ptr),
@@ -230,6 +233,7 @@ module ffm_top (
   ffm_result_skid u_skid (
     .clk         (clk),
     .reset       (reset_skid),
+    .port_reset  (port_reset),
     .scan_en     (scan_en),
     .push        (taken),
     .push_result (taken_result),
