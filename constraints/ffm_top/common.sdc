@@ -49,6 +49,18 @@ for {set chain 0} {$chain < 8} {incr chain} {
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
 
+# Scan enable
+# The tester switches scan_en between shift and capture 0 to 4.0 ns after each shift
+# clock's edge, and the flops and clock gates of each clock take it against their own
+# clock. Its budget against the other clock is false, since the two are asynchronous.
+# The functional mode holds scan_en low, which leaves these delays without effect there.
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+
 # Core reset
 # rst_n is asynchronous and only reaches the first stage of its synchronizer.
 # That path is bounded to one core period, and hold has no meaning for it.

@@ -6,8 +6,7 @@ create_clock -name hclk -period 2000 [get_ports hclk]
 set_clock_uncertainty -setup 28 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
-# scan_en is held low in functional operation. It reaches flops of both
-# clocks, so a delay on either clock would time it into the other.
+# scan_en is held low in functional operation
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/ffm_top/common.sdc

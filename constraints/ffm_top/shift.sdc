@@ -6,8 +6,9 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 28 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
-# Every flop takes its scan input and every clock gate is open in shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free here, unlike in the functional mode, so that its switch between
+# shift and capture is timed against its budget in common.sdc. OpenSTA also stops the
+# clock at a clock gate whose test enable is held high.
 
 source constraints/ffm_top/common.sdc
 
