@@ -12,10 +12,10 @@ CLOCK_TREE_SPEF ?= build/signoff/ffm_top/parasitics/SS.spef
 CLOCK_TREE_SLICE_LIB ?= $(SLICE_RESULTS)/ffm_slice_slow.lib
 
 .PHONY: checks check-scan-slice check-scan-top check-flat-timing check-slvt-slice check-slvt-top \
-	check-utilization check-channels check-faults check-xprop check-model check-lane check-bank-pin-markers \
+	check-utilization check-channels check-faults check-xprop check-model check-lane check-bank-pin-markers check-flat-timing-shift \
 	check-clock-tree check-grid-frozen-slice check-grid-frozen-top
 
-checks: check-xprop check-lane check-model check-scan-slice check-scan-top check-flat-timing \
+checks: check-xprop check-lane check-model check-scan-slice check-scan-top check-flat-timing check-flat-timing-shift \
 	check-clock-tree check-slvt-slice check-slvt-top check-utilization check-channels
 
 check-xprop:
@@ -45,6 +45,11 @@ FLAT_TIMING_PORTS ?= $(if $(FLAT_TIMING_PARASITICS),-ports $(CHECK_TOP_ODB) \
 
 check-flat-timing: $(FLAT_TIMING_INPUTS)
 	scripts/flat_timing.sh -o $(CHECKS)/flat_timing $(FLAT_TIMING_PARASITICS) $(FLAT_TIMING_PORTS) $(FLAT_TIMING_INPUTS)
+
+# Shift mode, where scan_en switches and reaches the slices' flops
+check-flat-timing-shift: $(FLAT_TIMING_INPUTS)
+	scripts/flat_timing.sh -o $(CHECKS)/flat_timing_shift -s constraints/ffm_top/shift.sdc \
+	  $(FLAT_TIMING_PARASITICS) $(FLAT_TIMING_PORTS) $(FLAT_TIMING_INPUTS)
 
 # No prerequisites: a missing input is the script's own failure, and the slice's Liberty
 # views must not start a rebuild of the slice.

@@ -76,7 +76,7 @@ SIGNOFF_SLICE_B := $(SIGNOFF_DIR)/ffm_slice_eco1
 SIGNOFF_TOP_B := $(SIGNOFF_DIR)/ffm_top_eco2
 
 signoff-checks-b:
-	$(MAKE) --no-print-directory -k check-scan-slice check-scan-top check-flat-timing check-clock-tree \
+	$(MAKE) --no-print-directory -k check-scan-slice check-scan-top check-flat-timing check-flat-timing-shift check-clock-tree \
 	  check-slvt-slice check-slvt-top check-bank-pin-markers check-grid-frozen-slice check-grid-frozen-top \
 	  CHECKS=build/checks_b CHECK_TOP_DRC=$(SIGNOFF_TOP_B)/drc \
 	  CHECK_SLICE_ODB=$(ECO1_BUILD)/final.odb CHECK_TOP_ODB=$(ECO2_BUILD)/final.odb \

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Flat timing of the top with its slices, setup at the slow corner and hold at the fast one
+# Flat timing of the top with its slices, setup at the slow corner and hold at the fast one,
+# in the mode of the SDC given (functional by default)
 #
 # Usage: scripts/flat_timing.sh [-o OUT] [-s SDC] [-slow TOP.spef SLICE.spef -fast TOP.spef SLICE.spef
 #          -ports TOP.odb SLICE_SLOW.lib SLICE_FAST.lib] TOP SLICE
@@ -54,6 +55,10 @@ top_netlist=$netlist
 netlist_of "$2" slice
 slice_netlist=$netlist
 [ -f "$constraints" ] || cannot_run "no constraints $constraints"
+case $(basename "$constraints") in
+  shift*) mode=shift ;;
+  *) mode=func ;;
+esac
 if [ -n "$slow_parasitics$fast_parasitics" ] && { [ -z "$slow_parasitics" ] || [ -z "$fast_parasitics" ]; }; then
   cannot_run "give parasitics for both corners or for none"
 fi
@@ -90,7 +95,7 @@ for corner in slow fast; do
       sdc=$out/${corner}_top.sdc
     fi
     FLAT_CORNER=$corner FLAT_OUT=$out FLAT_TOP_NETLIST=$top_netlist FLAT_SLICE_NETLIST=$slice_netlist \
-      FLAT_SDC=$sdc \
+      FLAT_SDC=$sdc FLAT_MODE=$mode \
       sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl >"$out/$corner.log" 2>&1
   ) &
 done
@@ -108,10 +113,18 @@ for corner in slow fast; do
   missing=$(grep 'not found. Creating black box' "$log" | sed 's/.*module \([^ ]*\) not found.*/\1/' \
     | grep -v -E '^(TAPCELL|FILLER|DECAP)' | sort -u | head -3 | tr '\n' ' ')
   [ -z "$missing" ] || cannot_run "no timing model for $missing(see $log)"
-  read -r _ _ check worst total parasitics <"$out/$corner.result"
+  read -r _ _ check worst total parasitics scan_enable <"$out/$corner.result"
   summary="$summary, $check WNS $worst ps TNS $total ps ($corner)"
   if awk -v slack="$worst" 'BEGIN { exit !(slack < 0) }'; then
     status=1
+  fi
+
+  # In shift, the paths from scan_en into the slices are named on their own
+  if [ "$mode" = shift ]; then
+    case $scan_enable in
+      none|"") cannot_run "the $corner session timed no path from scan_en into a slice, see $out/$corner.rpt" ;;
+    esac
+    summary="$summary, scan_en into the slices $check WNS $scan_enable ps ($corner)"
   fi
 done
 summary=${summary#, }
@@ -119,7 +132,7 @@ seconds=$(($(date +%s) - started))
 parasitics=$(echo "$parasitics" | tr _ ' ')
 
 if [ $status -ne 0 ]; then
-  echo "FAIL flat_timing ffm_top: $summary; parasitics: $parasitics ($seconds s, reports in $out)"
+  echo "FAIL flat_timing ffm_top $mode: $summary; parasitics: $parasitics ($seconds s, reports in $out)"
   exit 1
 fi
-echo "PASS flat_timing ffm_top: $summary; parasitics: $parasitics ($seconds s, reports in $out)"
+echo "PASS flat_timing ffm_top $mode: $summary; parasitics: $parasitics ($seconds s, reports in $out)"

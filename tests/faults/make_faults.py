@@ -68,6 +68,12 @@ def main():
         raise RuntimeError("no 943 ps clk in constraints/ffm_top/func.sdc")
     write(os.path.join(args.out, "timing_300ps.sdc"), fast_clock)
 
+    # Flat timing in shift: scan_en held high again, so that no path reaches the slices
+    with open(os.path.join(ROOT, "constraints/ffm_top/shift.sdc")) as handle:
+        constraints = handle.read()
+    write(os.path.join(args.out, "shift_scan_enable_held.sdc"),
+          constraints + "\nset_case_analysis 1 [get_ports scan_en]\n")
+
     # Utilization: the cells of one lane removed from the slice
     database = odb.dbDatabase.create()
     odb.read_db(database, args.slice)

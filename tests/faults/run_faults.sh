@@ -31,6 +31,8 @@ expect_failure "scan shift, clock gate with SE tied low" \
   python3 scripts/scan_shift_sim.py --netlist $faults/scan_gate_closed.v --chains 8 --out $faults/scan
 expect_failure "flat timing, 300 ps core clock" \
   scripts/flat_timing.sh -o $faults/timing_300ps -s $faults/timing_300ps.sdc "$top" "$slice"
+expect_failure "flat timing in shift, scan_en held high" \
+  scripts/flat_timing.sh -o $faults/timing_scan_enable_held -s $faults/shift_scan_enable_held.sdc "$top" "$slice"
 expect_failure "flat timing, slice cell without a library" \
   scripts/flat_timing.sh -o $faults/timing_unknown_cell "$top" $faults/timing_unknown_cell.v
 expect_failure "clock tree, one clk leaf net with 100 times its resistance" \
