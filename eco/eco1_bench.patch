@@ -69,7 +69,7 @@
  
    // merger
    int          pop_mode = POP_FAST;
-@@ -168,6 +173,7 @@
+@@ -170,6 +175,7 @@
    // sequencer
    logic [23:0] last_id = '0;
    bit          tag_noise = 1'b0;
@@ -77,7 +77,7 @@
    int          gap_max = 0;
    int          spread_max = 0;
  
-@@ -198,6 +204,7 @@
+@@ -200,6 +206,7 @@
      candidate_credits = CANDIDATE_SLOTS;
      request_credits = REQUEST_SLOTS;
      request_known = 1'b0;
@@ -85,7 +85,7 @@
      head_seen = 1'b0;
      head_reported = 1'b0;
      first_beat_after_reset = -1;
-@@ -411,6 +418,7 @@
+@@ -413,6 +420,7 @@
      if (group.request) begin
        request_credits--;
        request_seq++;
@@ -93,7 +93,7 @@
        for (int k = 0; k < 8; k++)
          request_features[field_of(group_beats[k])] = group_beats[k];
        request_known = 1'b1;
-@@ -431,7 +439,11 @@
+@@ -433,7 +441,11 @@
          features[field] = group_beats[k];
        end
        entry.id = group.id;
@@ -106,7 +106,7 @@
        entry.request_seq = request_seq;
        expected.push_back(entry);
        if (held.size() > 0)
-@@ -590,6 +602,42 @@
+@@ -600,6 +612,42 @@
        queue_group(1'b0, style == FILL_RANDOM ? random_style() : style);
    endfunction
  
@@ -149,7 +149,7 @@
    task automatic wait_cycles(int count);
      repeat (count) @(posedge clk);
    endtask
-@@ -852,6 +900,143 @@
+@@ -866,6 +914,143 @@
      drain();
    endtask
  
@@ -293,7 +293,7 @@
    initial begin
      int seed;
      seed = 1;
-@@ -872,6 +1057,7 @@
+@@ -886,6 +1071,7 @@
        "random": test_random();
        "requests": test_requests();
        "reset": test_reset();

@@ -246,7 +246,7 @@
  
    // Reset and port monitors
    int     reset_low_cycles;
-@@ -323,6 +446,8 @@
+@@ -325,6 +448,8 @@
      // accepted beat
      if (accepted) begin
        accepted_total++;
@@ -255,7 +255,7 @@
        if (rst_n && checks_on)
          frame_beat(in_data);
        if (measure_on) begin
-@@ -338,6 +463,10 @@
+@@ -340,6 +465,10 @@
      // delivered result
      if (checks_on && out_valid && out_ready) begin
        take_result(out_data);
@@ -266,7 +266,7 @@
        if (first_result_cycle < 0)
          first_result_cycle = cycle;
        last_result_cycle = cycle;
-@@ -375,6 +504,7 @@
+@@ -377,6 +506,7 @@
        SINK_RANDOM:  out_ready <= sink_rng.chance(sink_percent);
        SINK_STALL:   out_ready <= 1'b0;
        SINK_PATTERN: out_ready <= (cycle % sink_period) < sink_high;
@@ -274,7 +274,7 @@
      endcase
    end
  
-@@ -837,8 +967,9 @@
+@@ -849,8 +979,9 @@
        fail("in_ready stays high with the result port stalled and the buffer full");
      ahb_read(ADDR_STATUS, status);
      $display("stalled: STATUS 0x%08h (buffer %0d beats, order FIFO %0d)", status, status[15:8], status[22:16]);
@@ -286,7 +286,7 @@
      sink_mode    = SINK_RANDOM;
      sink_percent = 30;
      wait_drained(20_000, "long stall");
-@@ -1015,7 +1146,7 @@
+@@ -1033,7 +1164,7 @@
      wait_drained(3_000, "open group ended");
      check_registers("open group ended short");
  
@@ -295,8 +295,8 @@
    endtask
  
    // ahb
-@@ -1569,6 +1700,307 @@
-     check_registers("new request at every scoring occupancy");
+@@ -1654,6 +1785,307 @@
+     check_registers("short requests back to back, timed");
    endtask
  
 +  // Revision B: results taken one at a time, and the dispatcher checked at rest
@@ -603,7 +603,7 @@
    // Run
    initial begin
      clk             = 1'b0;
-@@ -1613,6 +2045,10 @@
+@@ -1698,6 +2130,10 @@
      sink_percent    = 100;
      sink_period     = 2;
      sink_high       = 1;
@@ -614,7 +614,7 @@
      reset_low_cycles  = 0;
      reset_high_cycles = 0;
      reset_span        = 0;
-@@ -1656,6 +2092,9 @@
+@@ -1741,6 +2177,9 @@
        "reset_fabric": test_reset_fabric();
        "reset_both":   test_reset_both();
        "requests":     test_requests();
