@@ -53,6 +53,12 @@ name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.30]
 
+# Scan enable, switched by the tester between shift and capture
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 # Core reset
 [[crossing]]
 scheme = "synchroniser"

@@ -52,14 +52,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # Scan enable
 # The tester switches scan_en between shift and capture 0 to 4.0 ns after each shift
 # clock's edge, and the flops and clock gates of each clock take it against their own
-# clock. Its budget against the other clock is false, since the two are asynchronous.
-# The functional mode holds scan_en low, which leaves these delays without effect there.
+# clock. Against the other clock, which is asynchronous, it is bounded to one shift
+# period and has no hold check. The functional mode holds scan_en low, which leaves
+# these delays and bounds without effect there.
 set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric_outside -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+foreach {launch capture} {clk hclk hclk clk} {
+  set_max_delay -ignore_clock_latency -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture] 10000
+  set_false_path -hold -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+}
 
 # Core reset
 # rst_n is asynchronous and only reaches the first stage of its synchronizer.
