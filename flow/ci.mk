@@ -1,15 +1,16 @@
-# Continuous integration: function checks at both levels, the slice through placement,
-# early constraint checks at both levels and the slice's floorplan check
+# Continuous integration: function checks of both levels in both revisions, the slice through
+# placement, early constraint checks at both levels and the slice's floorplan check
 
 CI_OUT := build/ci
 CI_SLICE_VIEWS := $(SLICE_BUILD)/abstract_placed
 
-.PHONY: ci ci-model ci-function-slice ci-function-top ci-slice ci-top-early slice-views-placed
+.PHONY: ci ci-model ci-function-slice ci-function-top ci-eco-sources ci-function-eco1 ci-function-eco2 ci-slice \
+	ci-top-early slice-views-placed
 
 # Views of the placed slice, for the top before the slice is routed
 slice-views-placed: $(CI_SLICE_VIEWS)/ffm_slice.lef
 
-ci: ci-model ci-function-slice ci-function-top ci-slice ci-top-early
+ci: ci-model ci-function-slice ci-function-top ci-eco-sources ci-function-eco1 ci-function-eco2 ci-slice ci-top-early
 	@echo "CI: all steps passed"
 
 ci-model:
@@ -20,6 +21,16 @@ ci-function-slice:
 
 ci-function-top:
 	signoff run signoff/ffm_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
+
+# Revision B. Its checks read the sources of ci-eco-sources and do not make them, so that CI can
+# run the two side by side.
+ci-eco-sources: eco-sources
+
+ci-function-eco1:
+	signoff run signoff/ffm_slice_eco1.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_eco1_function
+
+ci-function-eco2:
+	signoff run signoff/ffm_top_eco2.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_eco2_function
 
 # The slice through placement, its floorplan and scan targets, and its early sign-off
 ci-slice: slice-ci

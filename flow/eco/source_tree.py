@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import shutil
 import subprocess
 import sys
@@ -19,11 +20,17 @@ def build(tree, patches):
     for folder in COPIED:
         shutil.copytree(folder, tree / folder)
     for patch in patches:
-        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-r", "-",
-                                 "-d", str(tree), "-i", str(Path(patch).resolve())], capture_output=True, text=True)
+        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-r", "-", "--fuzz=0",
+                                 "-d", str(tree), "-i", str(Path(patch).resolve())],
+                                capture_output=True, text=True, env={**os.environ, "LC_ALL": "C"})
         print(result.stdout, end="")
-        if result.returncode:
-            sys.exit(f"{patch} does not apply to the base sources:\n{result.stderr}")
+
+        # patch names a hunk only when it fails or lands at an offset. The partial tree is removed,
+        # so that no check reads it.
+        if result.returncode or "Hunk #" in result.stdout:
+            shutil.rmtree(tree)
+            sys.exit(f"{patch} does not apply exactly to the base sources; make it again from the patched files\n"
+                     f"{result.stderr}")
 
     # The designs name the patched copies, from the repository's root as the signoff command reads them.
     for design_file in sorted((tree / "designs").glob("*.json")):
