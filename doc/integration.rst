@@ -162,19 +162,25 @@ At power-up the chip should:
    released in either order.
 4. Start the ingress stream with a request group once ``in_ready`` is high.
 
-While ``rst_n`` is low the block takes no transfer. ``in_ready`` and
-``out_valid`` are 0 from no later than the fifth ``clk`` edge after ``rst_n``
-falls until at least the fourth edge after it rises, and ``out_ready`` is ignored.
-The first beat offered in the first cycle with ``in_ready`` high is accepted.
-While ``hresetn`` is low the slave takes no transfer, ``hreadyout`` stays 1 and
-``hresp`` 0, and an access in the first ``hclk`` cycle after the release is taken.
+The core logic takes its reset values at the fourth ``clk`` edge after ``rst_n``
+falls. ``in_ready`` and ``out_valid`` are 0 at that edge and at every later one up
+to the fourth edge after ``rst_n`` rises, and ``out_ready`` is ignored in that
+time. Transfers can still complete at the first three edges after ``rst_n``
+falls, because ``rst_n`` is asynchronous and passes a two-flop synchronizer and
+both outputs come from registers. The first beat can be taken at the fifth edge
+after ``rst_n`` rises, and one offered then is accepted like any other. Each of
+these edges is one later if the synchronizer resolves that change of ``rst_n`` a
+cycle late. While ``hresetn`` is low the slave takes no transfer, ``hreadyout``
+stays 1 and ``hresp`` 0, and an access in the first ``hclk`` cycle after the
+release is taken.
 
 Either reset may also be applied alone, and the other side keeps working. A core
 reset loses everything in flight, including results not yet delivered, and the
 stream must resume with a request group. After a core reset the core's copy of
 CONTROL restarts at 0x1 (ENABLE at 1) and takes the value held in the ``hclk``
-domain within 32 ns, so a gather engine that must stay stopped should be held off
-by the chip for that time. After a fabric reset CONTROL reads 0x1 again, and a
+domain within 32 ns, and ``in_ready`` follows it one ``clk`` edge later. A gather
+engine that must stay stopped should therefore be held off by the chip for 33 ns
+after the core leaves reset. After a fabric reset CONTROL reads 0x1 again, and a
 host that had written ENABLE at 0 must write it again. What each reset does to a
 handshake in flight between the clocks is given in *Ruapehu-FFM interface*,
 section Resets.
@@ -200,13 +206,18 @@ scan inputs    ``scan_in[7:0]``, ``scan_in[8]``          south   clk,    0.38 ns
                                                                  hclk
 scan outputs   ``scan_out[7:0]``, ``scan_out[8]``        south   clk,    0.30 ns     4.0 ns
                                                                  hclk
+scan enable    ``scan_en``                               south   clk,    held at 0   4.0 ns
+                                                                 hclk
 core reset     ``rst_n``                                 south   none    async       async
-scan enable    ``scan_en``                               south   none    held at 0   held at 1
 =============  ========================================  ======  ======  ==========  ==========
 
 Chains 0 to 7 of the scan ports are timed on ``clk`` and chain 8 on ``hclk``. The
 scan ports are timed at speed in the functional mode as well, because the scan
-inputs of the flops keep their checks there.
+inputs of the flops keep their checks there. In shift, ``scan_en`` switches
+between shift and capture within its budget after each shift clock's edge. The
+``clk`` flops and clock gates take it against ``clk`` and the ``hclk`` ones against
+``hclk``, and its timing from one clock to the other is a false path, since the
+two clocks are asynchronous. The functional mode holds it at 0 by case analysis.
 
 The budgets count from the clock edge as it arrives at the block's registers, not
 at its clock pin. In the delivered SDC each port delay therefore names a
@@ -220,7 +231,11 @@ earliest and the latest register as clock-tree-path arcs on ``clk`` and ``hclk``
 
 Inside the block, the top's side of every slice input has 0.55 ns and that of
 every slice output 0.50 ns, in both modes. These budgets matter only for flat
-timing across the levels.
+timing across the levels. The exception is ``scan_en`` in shift, which reaches the
+slices' ``scan_en`` pins later than 0.55 ns, after its own port budget and its
+buffer tree. Its paths into the slices are therefore timed flat instead of against
+the slice's budget, by ``make check-flat-timing-shift``, which runs the flat timing
+check in shift mode.
 
 Clock insertion delay of the slice
 ----------------------------------
@@ -275,7 +290,8 @@ Scan
 ====
 
 Every flop is an ``SDFH`` scan flop, and every clock gate opens when ``scan_en``
-is 1. In the mode ``shift`` both clocks run at 100 MHz with ``scan_en`` held at 1.
+is 1. In the mode ``shift`` both clocks run at 100 MHz, and ``scan_en`` is 1 to
+shift and 0 to capture, within its budget in section Port timing.
 ASAP7's scan flop has only an inverted output, so a chain inverts at each flop,
 and whether a chain's output is inverted depends on its stitching. The scan shift
 simulation (``make check-scan-top``) reports it for each chain.
@@ -431,7 +447,9 @@ What the chip must guarantee
 * Resets. ``rst_n`` must be low for at least 16 ``clk`` cycles and ``hresetn`` for
   at least 4 ``hclk`` cycles, with the clocks running, and ``hresetn`` must be
   released on an ``hclk`` edge within the 1.0 ns budget.
-* AHB-Lite. Only aligned 32-bit accesses (``hsize`` = 2) are defined. ``hready``
+* AHB-Lite. The registers are meant for aligned 32-bit accesses (``hsize`` = 2).
+  A write with another ``hsize`` is ignored, and a read with another ``hsize``
+  returns the whole word, at any address within the word. ``hready``
   comes from the bus, as for any AHB-Lite slave. The slave never inserts wait
   states and never answers with an error, and the block has no ``hburst``,
   ``hprot`` or ``hmastlock`` ports. The block decodes ``haddr[11:0]`` within its
@@ -442,4 +460,5 @@ What the chip must guarantee
   flagged in ERROR, never scored wrongly.
 * Results. The consumer may hold ``out_ready`` low for any time. The block then
   stops taking beats, and nothing is lost.
-* Scan. ``scan_en`` must be held at 0 in functional operation.
+* Scan. ``scan_en`` must be held at 0 in functional operation, and in shift it
+  must switch within its budget in section Port timing.

@@ -118,7 +118,7 @@ Top ports
      - 3
      - hclk
      - 1.0 ns
-     - Transfer size. Only 2 (32 bits) is defined.
+     - Transfer size, 2 (32 bits) for the registers (section Registers).
    * - ``hwdata``
      - in
      - 32
@@ -152,9 +152,10 @@ Top ports
    * - ``scan_en``
      - in
      - 1
-     -
-     - case analysis
-     - Scan enable: 0 in functional mode, 1 in shift. Also opens every clock gate.
+     - clk, hclk
+     - 4.0 ns (shift)
+     - Scan enable: 1 to shift, 0 to capture, held at 0 in functional mode. Also
+       opens every clock gate.
    * - ``scan_in``
      - in
      - 9
@@ -233,9 +234,9 @@ bits      meaning
 
 Every accepted candidate gives exactly one result, and results leave in the order
 in which their candidate groups were accepted. The latency from a candidate's
-last beat to its result is not part of the interface. ``out_data`` holds its value
-while ``out_valid`` is high and ``out_ready`` low. ``out_ready`` may be low for any
-time, and the unit then fills and lowers ``in_ready``.
+last beat to its result is not part of the interface. Once ``out_valid`` is high,
+it and ``out_data`` hold until the transfer, except in a core reset. ``out_ready``
+may be low for any time, and the unit then fills and lowers ``in_ready``.
 
 
 Groups
@@ -369,29 +370,59 @@ The tag's absent and reserved bits never affect framing.
 Flow control
 ============
 
-``in_ready`` is high when the core is out of reset, the core's copy of
-CONTROL.ENABLE is 1, and the landing buffer has room for the beats that can still
-arrive before the source sees ``in_ready`` fall. With ``out_ready`` held high,
-``in_ready`` stays high for a stream of requests with about 28 candidates or more
-each, as in the sustained workload. Streams of short requests cost the slices more
-cycles than the bus: a request without candidates costs every slice 15 cycles for 8
-on the bus, and four requests of one candidate each cost 91 for 64, so such a
-stream fills the landing buffer and ``in_ready`` falls until the slices catch up. The source may raise and lower
-``in_valid`` at any time, and ``in_data`` is sampled only in a transfer.
+``in_ready`` comes from a register. Out of reset, it is set at each ``clk`` edge
+to 1 if the core's copy of CONTROL.ENABLE is 1 and the landing buffer holds 125
+beats or fewer, and to 0 otherwise. The buffer's count is the one that
+STATUS.BUFFER reports. The count takes in a beat at the edge after the beat's
+transfer, so the count seen at an edge includes the beats taken up to two edges
+before. Three beats beyond it can therefore arrive (at the edge before, at that
+edge and at the next), and the buffer never holds more than 128. With ENABLE at 1,
+``in_ready`` falls at the edge after the count reaches 126 or more, and rises at the
+edge after it drops to 125 or fewer. The source may raise and lower ``in_valid`` at
+any time, and ``in_data`` is sampled only in a transfer.
 
-Writing ENABLE to 0 lowers ``in_ready`` once the value has crossed into the core
-(section Clock crossings). Nothing already accepted is dropped, an open group
-stays open, and scores and results continue.
+``in_ready`` follows the core's copy of ENABLE at the next ``clk`` edge, within
+33 ns of the write (section Clock crossings). Writing ENABLE to 0 drops nothing
+already accepted, an open group stays open, and scores and results continue.
+
+With ``out_ready`` held high, ``in_ready`` stays high for a stream of requests with
+about 28 candidates or more each, as in the sustained workload. Shorter requests
+cost the slices more cycles than the bus, so a stream of them fills the landing
+buffer and ``in_ready`` falls until the slices catch up. From about six
+candidates a request, the slices' write and read cycles set that pace
+(*Ruapehu-FFM design plan*, section Throughput). Below that, the request slots set
+it. Each slice has two. A slot is freed only after its request's pairs are summed,
+a later request has been written and the request's candidates have left the
+slice, and its credit must then come back through the dispatcher before a new
+request can be written to it. So every request waits for this turnaround of the
+request two before it. A stream of requests that all have N candidates, with
+``in_valid`` and ``out_ready`` held high, takes these cycles per request:
+
+=====  ==========  ========  =====
+N      bus cycles  measured  bound
+=====  ==========  ========  =====
+0      8           20.0      20.5
+1      16          37.5      38.0
+2      24          38.5      39.0
+3      32          43.5      44.0
+4      40          46.5      47.0
+6      56          61.5      62.0
+8      72          77.0      77.5
+=====  ==========  ========  =====
+
+The top bench's run ``+test=requests`` measures 200 such requests for each N, over
+the last 150, and fails above the bound. From N = 6 the measured cost is the
+slices' (4 x 15 + 31 N) / 4 cycles.
 
 
 Registers
 =========
 
-Only 32-bit accesses (``hsize`` = 2) are defined, at word-aligned addresses as
-AHB-Lite requires. A write with another ``hsize`` is ignored, and a read with
-another ``hsize`` returns the whole word. The outcome of a misaligned access is
-not specified. Addresses 0x020 to 0xFFC are unmapped: they read 0 and ignore
-writes. Reserved bits read 0 and ignore writes.
+Every register is a 32-bit word and is meant for aligned 32-bit accesses
+(``hsize`` = 2). A write with another ``hsize`` is ignored, and a read with another
+``hsize`` returns the whole word, at any address within the word. The outcome of a
+misaligned 32-bit access is not specified. Addresses 0x020 to 0xFFC are unmapped:
+they read 0 and ignore writes. Reserved bits read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -584,7 +615,12 @@ a load waits for the rest of one handshake and the next capture:
   a read whose address phase starts 20 ``hclk`` cycles (40 ns) or more after the
   change returns it.
 
-The benches allow 20 ``hclk`` cycles for either direction.
+A port transfer reaches BEATS, RESULTS and STATUS.BUFFER in the core within two
+``clk`` cycles (1.9 ns), so a read 20 ``hclk`` cycles after the transfer also
+returns it. The benches allow 20 ``hclk`` cycles for either direction.
+
+These bounds and the minimum reset lengths hold at the rated periods. Other
+periods, and stopping either clock in functional operation, are not specified.
 
 To clear the errors and counters, write CONTROL with CLEAR at 1, wait until reads
 show them at 0 (at most 20 ``hclk`` cycles after CLEAR reaches the core), and
@@ -596,17 +632,36 @@ Resets
 
 ``rst_n`` resets the core: the landing buffer, framer, dispatcher, credit counts,
 order FIFO, merger, the core's registers and both crossings' core halves, and the
-four slices. It is asynchronous at the port and passes a two-flop synchronizer
-and a distribution register, so the core logic enters and leaves reset three or
-four ``clk`` edges after ``rst_n`` falls and rises, and each slice one edge later.
+four slices. It is asynchronous at the port and passes a two-flop synchronizer.
+The registers of ``in_ready`` and ``out_valid`` take the synchronizer's output
+directly. The rest of the core logic takes it through a distribution register,
+one edge later, and each slice registers it once more at its port:
+
+===========================  =====================  ========================
+registers                    reset from the edge    running from the edge
+                             after ``rst_n`` falls  after ``rst_n`` rises
+===========================  =====================  ========================
+``in_ready``, ``out_valid``  third                  fourth
+rest of the core             fourth                 fourth
+slices                       fifth                  fifth
+===========================  =====================  ========================
+
+Every edge counted from a change of ``rst_n``, here and below, is one edge later
+if the synchronizer resolves that change a cycle late.
+
 ``hresetn`` resets the AHB-Lite slave, CONTROL and both crossings' ``hclk`` halves.
 It is sampled directly at each ``hclk`` edge.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* ``in_ready`` and ``out_valid`` are 0 from no later than the fifth ``clk`` edge
-  after ``rst_n`` falls until at least the fourth edge after it rises, and are
-  never unknown in that time. ``out_ready`` is ignored.
+* The core logic takes its reset values at the fourth ``clk`` edge after ``rst_n``
+  falls. ``in_ready`` and ``out_valid`` are 0 at that edge and at every later one
+  up to the fourth edge after ``rst_n`` rises, and are never unknown in that time.
+  ``out_ready`` is ignored. Transfers can still complete at the first three edges
+  after ``rst_n`` falls, because ``rst_n`` is asynchronous and passes a two-flop
+  synchronizer and both outputs come from registers. The core's copy of ENABLE
+  restarts at 1, so the first beat can be taken at the fifth edge after ``rst_n``
+  rises.
 * While ``hresetn`` is low, no transfer is taken, ``hreadyout`` stays 1 and
   ``hresp`` 0. A transfer whose data phase ends while ``hresetn`` is low has no
   effect.
@@ -630,9 +685,9 @@ side keeps working throughout:
 * CONTROL writes during the core reset are kept in the ``hclk`` domain and reach
   the core after it. The core's copy of CONTROL restarts at 0x1 (ENABLE at 1)
   and takes the written value within 32 ns after the core leaves reset. If the
-  host holds ENABLE at 0, ``in_ready`` can therefore be high for up to that time
-  after a core reset, and a source that must stay closed should be held off
-  for it.
+  host holds ENABLE at 0, ``in_ready`` can therefore be high until 33 ns after the
+  core leaves reset (section Flow control), and a source that must stay closed
+  should be held off for that time.
 * A status handshake in flight is safe. The core's acknowledge falls, but its
   copy register has no reset and is not loaded during the reset, so a capture
   already under way at ``hclk`` completes with a whole word from before the
@@ -684,7 +739,7 @@ Minimum lengths
   ``hclk`` side has seen the acknowledge fall and finished any capture. That
   takes up to 0.943 + 4 x 2.0 = 8.9 ns, or 10 cycles, and the copy cannot be
   reloaded before the core leaves reset.
-* A slice enters and leaves reset one cycle after the top's logic. A credit
+* A slice enters and leaves reset one cycle after the rest of the core. A credit
   pulse sent just before a slice's reset reaches the top within two cycles, while
   the top is still in reset, and is discarded with the counts.
 
@@ -786,8 +841,11 @@ every output comes from a register, so each budget is the top's side of the path
      - 0.50 ns
      - Chain outputs, tied low in the RTL.
 
-The budgets hold in both modes and have a minimum of 0 ns. The slice has the
-parameter ``LANES`` (3 to 6, default 4), which the top does not override.
+The budgets hold in both modes and have a minimum of 0 ns, except that of
+``scan_en`` in shift. There the top's side is the top's own port budget and the
+buffer tree of ``scan_en``, so those paths are timed flat across the levels.
+The slice has the parameter ``LANES`` (3 to 6, default 4), which the top does not
+override.
 
 Bus
 ---

@@ -113,12 +113,25 @@ one candidate per 8 cycles, and at L = 4 the bus is the limit, with one cycle in
 
 A request costs every slice 8 write cycles and 7 read steps, 15 cycles, while it
 takes the bus for 8 cycles. For a request with N candidates spread over the four
-slices, the slices need (4 x 15 + 31 N) / 4 cycles and the bus 8 (N + 1). The
-slices keep up when 60 + 31 N <= 32 N + 32, that is for N >= 28. A request with
-about 28 candidates or more is therefore taken at one beat per cycle, and smaller
-requests are taken at the slices' pace. At the workload's 64 candidates the
-slices need (60 + 31 x 64) / 4 = 511 cycles against the bus's 520, a margin of 9
-cycles a request.
+slices, the slices need (4 x 15 + 31 N) / 4 cycles and the bus 8 (N + 1), from
+about six candidates a request on. The slices keep up when
+60 + 31 N <= 32 N + 32, that is for N >= 28. A request with about 28 candidates or
+more is therefore taken at one beat per cycle, and smaller requests are taken at
+the slices' pace. At the workload's 64 candidates the slices need
+(60 + 31 x 64) / 4 = 511 cycles against the bus's 520, a margin of 9 cycles a
+request.
+
+Shorter requests are held back by the request slots instead. A request slot is
+freed only once its 28 pairs are summed, a later request has been written and
+every candidate of the earlier request has left the slice. The ``credit_req``
+pulse then passes the slice's credit register, the dispatcher's return register,
+its credit count and look-ahead, the landing-buffer read, and the bus and slice
+port registers before the next request's beats are written. With two request
+slots per slice, every request waits for that turnaround of the request two
+before it, and in a stream of requests of one candidate also for that
+candidate's whole latency. So for short requests the turnaround sets the cost,
+and the formula above does not hold. Their measured cycles per request are given
+in *Ruapehu-FFM interface*, section Flow control.
 
 The landing buffer and the candidate slots absorb a shortfall for a while. In
 steady state a slice holds about three candidates that are being written, scored
@@ -155,9 +168,12 @@ Top level
 The core clock ``clk`` runs at 1.06 GHz (0.943 ns). The top's pipeline is:
 
 1. Ingress. ``in_data`` and ``in_valid`` are registered at the west edge, and
-   ``in_ready`` comes from a register. It falls while the landing buffer still
-   has room for the beats that can arrive before the source sees it fall (about
-   four). The framer checks each beat's tag against its open group.
+   ``in_ready`` comes from a register. With ENABLE at 1, it falls at the next
+   edge once the landing buffer holds 126 beats or more, and rises at the next
+   edge once it holds 125 or fewer. The count takes in a beat one edge after the
+   port register, so up to three beats beyond it can still arrive when
+   ``in_ready`` falls, and the buffer never holds more than 128. The framer checks
+   each beat's tag against its open group.
 2. Landing buffer. Four ``fakeram7_64x256`` macros hold 128 beats. A beat's
    address alternates between an even and an odd bank of 64 rows, so that a
    write and a read can go to different macros in one cycle. A write has
@@ -248,10 +264,17 @@ clk        clk      0.943 ns (1.06 GHz)              10 ns
 hclk       hclk     2.0 ns, asynchronous to clk      10 ns
 =========  =======  ===============================  ===========
 
-The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is held
-at 1 by case analysis and both clocks run at 100 MHz, and in ``func`` it is held at
-0. The uncertainty is 28 ps for setup and 8 ps for hold in both modes. Timing is
-signed off at SS, 0.63 V, 100 C with OCV, and hold also at FF.
+The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+100 MHz, and ``scan_en`` is timed as an input that switches between shift and
+capture within the scan ports' budget (section Timing budget) after each shift
+clock's edge, counted from the mean clock arrival at that clock's registers like
+every port budget. The ``clk`` flops and clock gates take it against ``clk`` and
+the ``hclk`` ones against ``hclk``, and its pairing across the two asynchronous
+clocks is a false path. In ``func`` it is held at 0 by case analysis. The flow's
+hold repair after the clock tree lifts that case analysis for one pass, so that
+the hold paths of ``scan_en`` are repaired too. The uncertainty is 28 ps for setup
+and 8 ps for hold in both modes. Timing is signed off at SS, 0.63 V, 100 C with
+OCV, and hold also at FF.
 
 The two clocks meet only in the two handshakes. Each crossing path, from a copy
 register to its capture register and into the first stage of each synchronizer,
@@ -268,9 +291,12 @@ Resets
 No ASAP7 scan flop has an asynchronous reset, so every register uses a
 synchronous reset. ``rst_n`` is asynchronous at the top's port. It passes a
 two-flop synchronizer (``ffm_sync2``) and one distribution register, and each
-slice registers it again at its port. ``hresetn`` follows AHB-Lite: it is released
-on an ``hclk`` edge, so the ``hclk`` logic uses it directly as a timed input
-(1.0 ns, like the bus). An access in the first cycle after its release is
+slice registers it again at its port. The registers of ``in_ready`` and
+``out_valid`` take the synchronizer's output directly, so they clear one edge
+ahead of the logic behind them, and neither port takes a transfer at the edge at
+which that logic takes its reset values. ``hresetn`` follows AHB-Lite: it is
+released on an ``hclk`` edge, so the ``hclk`` logic uses it directly as a timed
+input (1.0 ns, like the bus). An access in the first cycle after its release is
 therefore taken.
 
 A reset of one clock domain alone leaves the other running. The handshakes
@@ -445,7 +471,7 @@ results (top, clk)               0.47 ns     0.445 ns, last register to pin
 AHB-Lite (top, hclk)             1.0 ns      0.972 ns each way (2.0 - 1.0 - 0.028)
 slice inputs (top's side)        0.55 ns     0.365 ns, pin to port register
 slice outputs (top's side)       0.50 ns     0.415 ns, register to pin
-scan (top, shift)                4.0 ns      at 10 ns
+scan, ``scan_en`` (top, shift)   4.0 ns      at 10 ns
 ===============================  ==========  ==================================
 
 The slice's budgets have a minimum of 0 ns, so the slice repairs hold on its own
@@ -459,7 +485,9 @@ insertion delay, taken from the routed slice's views (each written with only its
 own corner loaded), so that the slice's registers are level with the top's at
 every corner.
 Hold across the boundary at FF is judged by the flat timing script, not by the
-slice views alone.
+slice views alone. In shift, ``scan_en`` reaches the slices' pins later than their
+0.55 ns budget, after its own port budget and buffer tree, so its paths into the
+slices are judged by the flat timing script in shift mode.
 
 Placed timing must be within 5 % of the period (-0.047 ns) at SS, with scan flops,
 clock gates, OCV and uncertainty in, before routing starts. Long paths found
@@ -549,15 +577,15 @@ densest current.
 We judged the grid by running the sign-off command's IR script on the first
 routed top with its grid rebuilt by pdngen, before rebuilding the top:
 
-=========================================  ==========  =========  =========
-grid                                       slice pins  VDD        VSS
-=========================================  ==========  =========  =========
-M7 every 10.8 um, spine M5 every 5.4 um    one a strap 7.9 %      11.0 %
-M7 every 2.7 um, spine M5 every 2.7 um     one a strap            5.0 %
-M7 every 10.8 um, spine M5 every 5.4 um    segments    1.7 %      1.8 %
-M7 every 2.7 um, spine M5 every 5.4 um     segments    1.4 %      1.0 %
-M7 every 2.7 um, spine M5 every 2.7 um     segments    0.74 %     0.86 %
-=========================================  ==========  =========  =========
+=========================================  ===========  =========  =========
+grid                                       slice pins   VDD        VSS
+=========================================  ===========  =========  =========
+M7 every 10.8 um, spine M5 every 5.4 um    one a strap  7.9 %      11.0 %
+M7 every 2.7 um, spine M5 every 2.7 um     one a strap             5.0 %
+M7 every 10.8 um, spine M5 every 5.4 um    segments     1.7 %      1.8 %
+M7 every 2.7 um, spine M5 every 5.4 um     segments     1.4 %      1.0 %
+M7 every 2.7 um, spine M5 every 2.7 um     segments     0.74 %     0.86 %
+=========================================  ===========  =========  =========
 
 The first row is the sign-off run itself. With the pins given as one shape a strap,
 no grid above the slice helps much, since the current still has to leave seven
