@@ -27,6 +27,12 @@ passes but the top's register-tree spread, 62.8 ps against 30 ps in both revisio
 which three attempts did not close. The run record lists which own checks ran on each
 revision. Both open items stand in `signoff/pending`.
 
+**Not yet rebuilt.** Commits from `326b1e3` on change the top's RTL (`in_ready` and
+`out_valid` now close at the fourth `clk` edge of a core reset) and its shift-mode
+constraints (`scan_en` is timed against both clocks), so the figures below, which are
+those of release_run_3 at `d0f9efd`, describe the layout before those changes. The
+slice is unchanged by them. Both tops must be built and signed again.
+
 The RTL was frozen at commit `7d5c243`. After it, an RTL change needs a reason from a report,
 a review finding or a failing test. Since then the top's RTL chains `scan_in[7:0]`
 through the four slices, because the equivalence check and the RTL comparison found
