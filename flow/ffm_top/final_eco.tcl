@@ -18,6 +18,39 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The tree's root nets carry the clock tree's non-default spacing, which the routed top meets
+# only as the foundry spacing beside the rail pins. Left on, each incremental route reworks
+# those nets across the die and can stop on a pin without an access point far from any edit
+# (DRT-1231, on a scan input of the ingress registers). As in the functional ECO stage, the
+# rule is lifted from the nets whose wires stay, given back to a net before it is routed
+# again, and restored on all of them before the database is written.
+set ::kept_rules [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    dict set ::kept_rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+
+proc eco_restore_rule {net} {
+  set name [$net getName]
+  if {[dict exists $::kept_rules $name]} {
+    $net setNonDefaultRule [dict get $::kept_rules $name]
+  }
+}
+
+proc eco_restore_rules {} {
+  set block [ord::get_db_block]
+  dict for {name rule} $::kept_rules {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setNonDefaultRule $rule
+    }
+  }
+  utl::info FLW 998 "ECO: non-default rules of [dict size $::kept_rules] tree nets restored"
+}
+
 # Targets. The window keeps port registers well inside the 47 ps bar. The clock slew
 # bar is 60 ps at the typical corner, about 80 ps at the slow one.
 set window 15.0
@@ -572,6 +605,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
+    eco_restore_rule $net
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -579,6 +613,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   set wireless [eco_wireless_nets]
+  foreach net $wireless {
+    eco_restore_rule $net
+  }
   eco_mark_for_route $wireless
   global_route -end_incremental
 
@@ -613,6 +650,7 @@ if {$slews > 0 || $capacitances > 0 || $hold < 0.0} {
 }
 eco_summary "result"
 if {!$edited} {
+  eco_restore_rules
   utl::info FLW 987 "ECO: nothing to mend; the database is written unchanged"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   return
@@ -623,6 +661,9 @@ set unrouted [eco_wireless_nets]
 if {[llength $unrouted]} {
   utl::warn FLW 996 "ECO: [llength $unrouted] nets without a wire after the rounds; routing them"
   global_route -start_incremental
+  foreach net $unrouted {
+    eco_restore_rule $net
+  }
   eco_mark_for_route $unrouted
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_last.rpt -verbose 1
@@ -631,6 +672,7 @@ if {[llength $unrouted]} {
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
 }
+eco_restore_rules
 global_connect
 set unrouted [eco_wireless_nets]
 if {[llength $unrouted]} {
