@@ -142,13 +142,14 @@ except = [
   "u_dispatcher.last_request$_SDFFE_PP0P_",
   # the base's candidate credit tests, round-robin pick and the low bits of the ID read word,
   # which the patch replaced and nothing reads after it
-  "_06004_", "_06006_", "_06007_", "_06008_", "_06010_", "_06012_", "_06013_", "_06015_", "_06016_",
-  "_06089_", "_06090_", "_06091_", "_06092_", "_06093_", "_06094_", "_06095_", "_10081_", "_10086_",
-  "_10087_", "_10088_", "_10089_", "_10090_", "_10091_", "_10092_", "_10093_", "_10094_", "_10095_",
-  "_10096_", "_10511_", "_10512_", "_10513_", "_10514_", "_10515_", "_10516_", "_10517_", "_10518_",
-  "_10519_", "_11365_", "_11372_", "_11373_", "_11376_", "_11377_", "_11380_", "_11381_",
+  "_06195_", "_06197_", "_06198_", "_06200_", "_06201_", "_06204_", "_06205_", "_06206_", "_06207_",
+  "_06208_", "_06209_", "_06210_", "_06224_", "_06225_", "_06226_", "_06227_", "_06228_", "_06229_",
+  "_06230_", "_06231_", "_10301_", "_10306_", "_10307_", "_10308_", "_10309_", "_10310_", "_10311_",
+  "_10312_", "_10313_", "_10314_", "_10315_", "_10316_", "_10317_", "_10318_", "_10319_", "_10736_",
+  "_10737_", "_10738_", "_10739_", "_10740_", "_10741_", "_10742_", "_10743_", "_10744_", "_10745_",
+  "_11594_", "_11601_", "_11604_", "_11605_", "_11608_", "_11609_",
 ]
-reason = "ECO 2 adds one register on the clock leaf of its placement neighbours, which the clock tree may gain; and it removes the 44 gates of the dispatcher's credit test and pick and of the ID word that its own logic replaces and that nothing reads after it"
+reason = "ECO 2 adds one register on the clock leaf of its placement neighbours, which the clock tree may gain; and it removes the 51 gates of the dispatcher's credit test and pick and of the ID word that its own logic replaces and that nothing reads after it"
 
 # At most 1 % of the 8,239 cells of the first synthesis added or moved, hold and slew buffers included
 [[goal]]
