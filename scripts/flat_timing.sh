@@ -113,18 +113,18 @@ for corner in slow fast; do
   missing=$(grep 'not found. Creating black box' "$log" | sed 's/.*module \([^ ]*\) not found.*/\1/' \
     | grep -v -E '^(TAPCELL|FILLER|DECAP)' | sort -u | head -3 | tr '\n' ' ')
   [ -z "$missing" ] || cannot_run "no timing model for $missing(see $log)"
-  read -r _ _ check worst total parasitics scan_enable <"$out/$corner.result"
+  read -r _ _ check worst total parasitics scan_enable scan_enable_slices <"$out/$corner.result"
   summary="$summary, $check WNS $worst ps TNS $total ps ($corner)"
   if awk -v slack="$worst" 'BEGIN { exit !(slack < 0) }'; then
     status=1
   fi
 
-  # In shift, the paths from scan_en into the slices are named on their own
+  # In shift, the paths from scan_en, and those into the slices, are named on their own
   if [ "$mode" = shift ]; then
-    case $scan_enable in
+    case $scan_enable_slices in
       none|"") cannot_run "the $corner session timed no path from scan_en into a slice, see $out/$corner.rpt" ;;
     esac
-    summary="$summary, scan_en into the slices $check WNS $scan_enable ps ($corner)"
+    summary="$summary, scan_en $check WNS $scan_enable ps, into the slices $scan_enable_slices ps ($corner)"
   fi
 done
 summary=${summary#, }

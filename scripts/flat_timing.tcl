@@ -66,18 +66,26 @@ if {$top_spef ne ""} {
   set parasitics "SPEF, $unannotated drivers unannotated"
 }
 
-# scan_en into the slices, whose views hold it low
+# scan_en at every endpoint and into the slices, whose views hold it low
 set scan_enable none
+set scan_enable_slices none
 if {$::env(FLAT_MODE) eq "shift"} {
-  set scan_paths [find_timing_paths -from [get_ports scan_en] -through [get_pins u_slice*/scan_en] \
-    -path_delay $side -group_path_count 1]
+  set scan_paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1]
   if {[llength $scan_paths] > 0} {
     set scan_enable [format "%.1f" [sta::time_sta_ui [[lindex $scan_paths 0] slack]]]
   }
+  set scan_paths [find_timing_paths -from [get_ports scan_en] -through [get_pins u_slice*/scan_en] \
+    -path_delay $side -group_path_count 1]
+  if {[llength $scan_paths] > 0} {
+    set scan_enable_slices [format "%.1f" [sta::time_sta_ui [[lindex $scan_paths 0] slack]]]
+  }
+  report_checks -from [get_ports scan_en] -path_delay $side -group_path_count 4 -endpoint_path_count 1 \
+    -digits 1 >> $out/$corner.rpt
   report_checks -from [get_ports scan_en] -through [get_pins u_slice*/scan_en] -path_delay $side \
     -group_path_count 4 -endpoint_path_count 1 -digits 1 >> $out/$corner.rpt
 }
 
 set result [open $out/$corner.result w]
-puts $result [format "RESULT %s %s %.1f %.1f %s %s" $corner $check $worst $total [string map {" " _} $parasitics] $scan_enable]
+puts $result [format "RESULT %s %s %.1f %.1f %s %s %s" $corner $check $worst $total [string map {" " _} $parasitics] \
+  $scan_enable $scan_enable_slices]
 close $result
