@@ -276,8 +276,8 @@ corner's 0.7 V, so they are 14 mV and 7 mV. The drop
 above M8 belongs to the chip. A chip grid with sparser M8 straps, or with other
 offsets, leaves these figures without a basis.
 
-The slice's grid drops 0.46 % (3.2 mV, slice_signoff_5), and the top's 0.80 % on its
-worst rail (5.6 mV on VSS, top_signoff_5), each within its share.
+The slice's grid drops 0.46 % (3.2 mV, slice_signoff_5), and the top's 0.78 % on its
+worst rail (5.5 mV on VSS, top_signoff_7), each within its share.
 
 The planning figures are 1.2 mW for each of the 64 slice banks and 3.5 mW for each
 of the four landing-buffer macros, 90.8 mW in all for the macros. The logic's power
@@ -366,8 +366,8 @@ buffer) have typical views only, and no layout. So the following are estimates:
 Figures of the current routed top
 =================================
 
-These figures come from the final routed top, after its ECO stage (run top_eco_5),
-as judged by top_signoff_5 (flow of commit ``da64cbb``). The insertion delays are the
+These figures come from the final routed top, after its ECO stage (run top_eco_7),
+as judged by top_signoff_7 (flow of commit ``f221c19``). The insertion delays are the
 signoff command's mean clock arrival at the top's port registers from each clock pin.
 The hand-off's timing-view script (``scripts/handoff_timing_model.tcl``, one corner a
 session) writes the mean over all of the top's own registers to
@@ -378,14 +378,14 @@ session) writes the mean over all of the top's own registers to
 ============================================  ===================================  ===============
 figure                                        value                                source
 ============================================  ===================================  ===============
-insertion delay of ``clk``, SS / TT / FF      0.417 / 0.323 / 0.270 ns             top_signoff_5
-insertion delay of ``hclk``, SS / TT / FF     0.198 / 0.147 / 0.119 ns             top_signoff_5
-port-register skew of ``clk``, worst corner   20.6 ps at FF (limit 47.15 ps)       top_signoff_5
+insertion delay of ``clk``, SS / TT / FF      0.417 / 0.323 / 0.270 ns             top_signoff_7
+insertion delay of ``hclk``, SS / TT / FF     0.209 / 0.154 / 0.125 ns             top_signoff_7
+port-register skew of ``clk``, worst corner   40.1 ps at SS (limit 47.15 ps)       top_signoff_7
 M7 supply straps                              0.544 um wide, each rail every       final database
                                               2.7 um over the slices
-static IR drop of the top's grid              0.69 % VDD, 0.80 % VSS               top_signoff_5
+static IR drop of the top's grid              0.67 % VDD, 0.78 % VSS               top_signoff_7
                                               (limit 2.0 %)
-power of the block (estimate)                 369.1 mW on the workload at TT       top_signoff_5
+power of the block (estimate)                 367.8 mW on the workload at TT       top_signoff_7
 ============================================  ===================================  ===============
 
 

@@ -76,3 +76,14 @@ slice_signoff_6,ffm_slice,sign-off,+0.0437,,+0.0052,0,0,3822,"full signoff run w
 eco1_signoff_4,ffm_slice,sign-off,+0.0423,,+0.0033,0,0,3846,"full signoff run of ffm_slice_eco1 with --record on the same bench (cbabf6c): SIGNOFF PASS, 29 passed; figures as release_run_3; mutants 30/30 and 18/20 (control 95 and 98, set aside in eco1_signoff_3, now survive: a lane's product valid flag without reset, as in the base)"
 review_mutants_3,ffm_slice+ffm_top,sign-off,,,,,,,"mutant draws on the new benches (6d72c05): top seed 3 27/30 18/20, slice seed 3 30/30 19/20, ffm_top_eco2 seed 2 27/30 19/20, ffm_slice_eco1 seed 2 30/30 19/20; every survivor equivalent (runs/review_draws.rst)"
 review_drc_2,ffm_top,sign-off,,,,,,,"top DRC window draws seeds 3 to 5 on the revision A database: M4.W.3 only in each (5,829, 5,067, 4,509 markers; stand-in check finds all window markers on bank pins); five draws cover about 560 of 1,161 windows"
+top_early_1,ffm_top,early sign-off,,,,,,,"signoff run --early on the synthesized top with the scan_en budget of b6279cf: FAIL sdc (no [[timing.port]] gives scan_en's shift budget) and constrained (false paths across clk and hclk leave 8 clock-gate SE pins without a bound); runs/reset_scan_rebuild.rst"
+top_early_2,ffm_top,early sign-off,,,,,,,"the same after 5f8793f (cross pairings bounded to 10 ns, shift budget in the configurations): lock, constrained, exceptions, sdc pass"
+ci_revb_1,ffm_slice+ffm_top,CI,,,,,,,".ci/run on a clean clone of 67f170b with an empty HOME, pinned to 7 cores beside the layout runs: 8 passed, 0 failed in 823 s (revision B sources and both ECO configurations' function checks included)"
+slice_signoff_7,ffm_slice,sign-off,+0.0437,,+0.0052,0,0,3822,"slice rebuilt from an empty cache at four threads (1 h 41 min), signed at 1a94e3f: SIGNOFF PASS, 29 passed, record check equal to runs/signoff.csv"
+eco1_6,ffm_slice,ECO,+0.0423,,+0.0033,,0,3846,"ECO 1 on the rebuilt slice: 195 patch cells and 21 hold buffers, as eco1_5"
+eco1_signoff_5,ffm_slice,sign-off,+0.0423,,+0.0033,0,0,3846,"ffm_slice_eco1 at 67f170b: SIGNOFF PASS, 30 passed, record check equal to runs/signoff.csv; mutants 30/30 and 18/20"
+top_eco_6,ffm_top,ECO stage,,,,,,,"top rebuilt with the reset-entry RTL (326b1e3) and scan_en constraints (5f8793f): stopped in the routed-database ECO stage on DRT-1231 (u_ingress.data_west[134] SI has no access point) after the router reworked about 300 markers; cause the root nets' non-default rule, fixed in f221c19"
+top_eco_7,ffm_top,ECO stage,+0.0341,,+0.0009,0,0,,"the same with f221c19: one round, 14 clock buffers, 19 slew buffers, 1 upsized, 592 nets routed again, markers 1,550 -> 109 -> 68 -> 1 -> 0; stage extraction setup +34.1 ps SS, hold +0.9 ps FF; hold buffers 1,949 at the tree and 294 at global route; the tree stage's hold pass with scan_en free found no violation at 15 ps margin"
+top_signoff_7,ffm_top,sign-off,+0.0316,,+0.0009,0,6638,2052,"full signoff run with --record at f221c19: SIGNOFF OPEN, 28 passed, only the M4.W.3 tool row open (6,638 markers); port skew 40.1 ps (func SS), clock slew 32.8 ps TT, IR 0.78 %, 367.8 mW, timed endpoints 16,534 -> 19,050, excepted 496 -> 5,544; mutants 27/30 and 19/20"
+checks_7,ffm_slice+ffm_top,own checks,+0.0316,,+0.0009,,,,"make signoff-checks on the rebuilt databases: flat timing func +31.6/+0.9 ps, shift scan_en setup +3.03 ns and hold +12.2 ps (+45.4 ps into the slices), scan shift 8 and 9 chains, SLVT 21.8 %/3.2 %, utilization 46.15 %, channels 9.96 um, all 8,678 M4.W.3 markers on bank pins, xprop, lane and model pass; check-clock-tree FAIL 71.0 ps (listed)"
+eco2_7,ffm_top,ECO,+0.0329,,+0.0023,,0,,"ECO 2 on the rebuilt top with the eco1_6 slice: 59 patch cells (1 register), 51 gates removed, one round of 3 hold buffers; stage extraction setup +32.9 ps SS, hold +2.3 ps FF"
