@@ -9,12 +9,12 @@ connect and guarantee, and where the hand-off files are. The ports, registers an
 stream rules are specified in *Ruapehu-FFM interface*, and the floorplan and
 budgets are derived in *Ruapehu-FFM design plan*.
 
-The block is not signed off. In the last clean build of both revisions (run
-release_run_3), both slices pass their full sign-off, and both tops pass every
-check but DRC, where the only open row is a fault of the sign-off command's deck
-with the slices' banks, listed in ``signoff/pending``. The figures below come from
-slice_signoff_5 and top_signoff_5, which release_run_3 repeated on byte-identical
-databases with the same results. Every top figure
+The block is not signed off. In the current build, both slices pass their full
+sign-off, and the top passes every check but DRC, where the only open row is a
+fault of the sign-off command's deck with the slices' banks, listed in
+``signoff/pending``. The figures below come from slice_signoff_5 and
+top_signoff_7. The rebuilt slice (slice_signoff_7) repeated the slice's figures.
+Every top figure
 that can still change is kept in one table, in section Figures of the current routed
 top.
 
@@ -372,8 +372,8 @@ signoff command's mean clock arrival at the top's port registers from each clock
 The hand-off's timing-view script (``scripts/handoff_timing_model.tcl``, one corner a
 session) writes the mean over all of the top's own registers to
 ``build/handoff/<revision>/ffm_top/ffm_top_clock_insertion.txt``, which for revision A
-(run handoff_A_1) reads 0.379 / 0.302 / 0.256 ns for ``clk`` and 0.169 / 0.130 /
-0.108 ns for ``hclk`` at SS / TT / FF.
+(run handoff_A_2) reads 0.379 / 0.302 / 0.257 ns for ``clk`` and 0.175 / 0.136 /
+0.113 ns for ``hclk`` at SS / TT / FF.
 
 ============================================  ===================================  ===============
 figure                                        value                                source

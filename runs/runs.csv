@@ -87,3 +87,4 @@ top_eco_7,ffm_top,ECO stage,+0.0341,,+0.0009,0,0,,"the same with f221c19: one ro
 top_signoff_7,ffm_top,sign-off,+0.0316,,+0.0009,0,6638,2052,"full signoff run with --record at f221c19: SIGNOFF OPEN, 28 passed, only the M4.W.3 tool row open (6,638 markers); port skew 40.1 ps (func SS), clock slew 32.8 ps TT, IR 0.78 %, 367.8 mW, timed endpoints 16,534 -> 19,050, excepted 496 -> 5,544; mutants 27/30 and 19/20"
 checks_7,ffm_slice+ffm_top,own checks,+0.0316,,+0.0009,,,,"make signoff-checks on the rebuilt databases: flat timing func +31.6/+0.9 ps, shift scan_en setup +3.03 ns and hold +12.2 ps (+45.4 ps into the slices), scan shift 8 and 9 chains, SLVT 21.8 %/3.2 %, utilization 46.15 %, channels 9.96 um, all 8,678 M4.W.3 markers on bank pins, xprop, lane and model pass; check-clock-tree FAIL 71.0 ps (listed)"
 eco2_7,ffm_top,ECO,+0.0329,,+0.0023,,0,,"ECO 2 on the rebuilt top with the eco1_6 slice: 59 patch cells (1 register), 51 gates removed, one round of 3 hold buffers; stage extraction setup +32.9 ps SS, hold +2.3 ps FF"
+handoff_A_2,ffm_slice+ffm_top,hand-off,,,,,,,"make handoff REVISION=A on the rebuilt databases: every read-back check passed; the top's shift SDC carries scan_en's budget against clk and hclk; mean clock arrival at the top's registers clk 0.379/0.302/0.257 ns, hclk 0.175/0.136/0.113 ns at SS/TT/FF"

@@ -121,8 +121,9 @@ Open, each a row in `signoff/pending`:
 
 - Revision B's top (ECO 2 on the rebuilt top, eco2_7) had not finished its sign-off
   run (eco2_signoff_3) at this commit, and its own checks (`make signoff-checks-b`) had
-  not run. The hand-off views (`make handoff`) of both revisions were last written from
-  the release 1.0 databases (handoff_A_1, handoff_B_1).
+  not run, nor had its hand-off views (`make handoff REVISION=B`, last written from the
+  release 1.0 databases as handoff_B_1). Revision A's were written from the rebuilt
+  databases (handoff_A_2).
 
 Weaknesses that pass their checks:
 
