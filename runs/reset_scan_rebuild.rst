@@ -30,7 +30,10 @@ RTL before the fix, five of the eight runs failed:
 
 With the fix every run passes in both revisions. No other port has this fault. The AHB-Lite
 slave resets on ``hresetn`` at the same edge at which it would take an address phase,
-and each slice gates ``bus_valid`` with its own ``rst_n`` pin.
+and each slice gates ``bus_valid`` with its own ``rst_n`` pin. A slice's ``res_valid``
+and credit pulses come from registers that reset one edge after that pin, but their only
+reader, the top's merger and dispatcher, is in reset from an edge earlier, so they are
+not ports of the unit.
 
 scan_en in shift
 ----------------
