@@ -88,3 +88,6 @@ top_signoff_7,ffm_top,sign-off,+0.0316,,+0.0009,0,6638,2052,"full signoff run wi
 checks_7,ffm_slice+ffm_top,own checks,+0.0316,,+0.0009,,,,"make signoff-checks on the rebuilt databases: flat timing func +31.6/+0.9 ps, shift scan_en setup +3.03 ns and hold +12.2 ps (+45.4 ps into the slices), scan shift 8 and 9 chains, SLVT 21.8 %/3.2 %, utilization 46.15 %, channels 9.96 um, all 8,678 M4.W.3 markers on bank pins, xprop, lane and model pass; check-clock-tree FAIL 71.0 ps (listed)"
 eco2_7,ffm_top,ECO,+0.0329,,+0.0023,,0,,"ECO 2 on the rebuilt top with the eco1_6 slice: 59 patch cells (1 register), 51 gates removed, one round of 3 hold buffers; stage extraction setup +32.9 ps SS, hold +2.3 ps FF"
 handoff_A_2,ffm_slice+ffm_top,hand-off,,,,,,,"make handoff REVISION=A on the rebuilt databases: every read-back check passed; the top's shift SDC carries scan_en's budget against clk and hclk; mean clock arrival at the top's registers clk 0.379/0.302/0.257 ns, hclk 0.175/0.136/0.113 ns at SS/TT/FF"
+handoff_B_2,ffm_slice+ffm_top,hand-off,,,,,,,"make handoff REVISION=B on eco1_6 and eco2_7: every read-back check passed; mean clock arrival at the top's registers clk 0.379/0.302/0.257 ns, hclk 0.176/0.137/0.114 ns at SS/TT/FF"
+checks_b_5,ffm_slice+ffm_top,own checks,+0.0301,,+0.0023,,,,"make signoff-checks-b on eco1_6 and eco2_7 with the extractions of eco1_signoff_5 and eco2_signoff_3: flat timing func +30.1/+2.3 ps, shift scan_en setup +3.02 ns and hold +12.2 ps (+43.7 ps into the slices), scan shift 8 chains of 432-433 and 9 of 160 to 2,026, SLVT 21.8 %/3.2 %, grid frozen at both levels (slice VDD 41,572 and VSS 41,143 shapes, top 65,510 and 65,012); check-clock-tree FAIL 71.0 ps over 2,349 registers (listed); check-bank-pin-markers could not run before eco2_signoff_3's DRC had written its markers"
+ci_revb_2,ffm_slice+ffm_top,CI,,,,,,,".ci/run on a clean clone of 8f653ba with an empty HOME, pinned to 9 cores beside a signoff run: 8 passed, 0 failed in 900 s"
