@@ -67,6 +67,17 @@ check.
 Rebuild
 -------
 
+.. code-block:: text
+
+   SIGNOFF PASS ffm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ffm_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN ffm_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN ffm_top_eco2 (not signed off): 29 passed; open: drc; not applicable: antenna, rebuilt, faults, record
+   PASS flat_timing ffm_top shift: setup WNS 738.6 ps TNS 0.0 ps (slow), scan_en setup WNS 3031.7 ps, into the slices 3031.7 ps (slow), hold WNS 0.9 ps TNS 0.0 ps (fast), scan_en hold WNS 12.2 ps, into the slices 45.4 ps (fast)
+   FAIL clock_tree ffm_top: clk spread 71.0 ps over 2348 registers (arrival 390.4 to 461.4 ps), at most 30 ps
+
+Both tops ran with ``--record`` (not applicable: record), since their figures moved.
+
 The slice (16:45 to 18:26) and ECO 1 gave the same figures as before, and both sign-off
 runs passed their record check against ``runs/signoff.csv``. ECO 1 again added 195 patch
 cells and 21 hold buffers.
@@ -93,6 +104,11 @@ global route 294 (2,140 and 284 before).
 
 ECO 2 (eco2_7) on the new top patched 59 cells (one register) and removed 51 gates; its
 frozen except list names the 51 (``922b952``). One round added 3 hold buffers.
+eco2_signoff_3 read SIGNOFF OPEN with 29 checks passed and only the M4.W.3 tool row
+open: frozen items unchanged, equivalence proved in full, 62 cells against 82, setup
++30.1 ps, hold +2.3 ps, port skew 40.3 ps, mutants 27/30 and 20/20. The own checks of
+revision B (checks_b_5, checks_b_6) pass but the register-tree spread, 71.0 ps as in
+revision A.
 
 =======================================  =======================  =======================
 figure                                   top_signoff_6            top_signoff_7

@@ -91,3 +91,5 @@ handoff_A_2,ffm_slice+ffm_top,hand-off,,,,,,,"make handoff REVISION=A on the reb
 handoff_B_2,ffm_slice+ffm_top,hand-off,,,,,,,"make handoff REVISION=B on eco1_6 and eco2_7: every read-back check passed; mean clock arrival at the top's registers clk 0.379/0.302/0.257 ns, hclk 0.176/0.137/0.114 ns at SS/TT/FF"
 checks_b_5,ffm_slice+ffm_top,own checks,+0.0301,,+0.0023,,,,"make signoff-checks-b on eco1_6 and eco2_7 with the extractions of eco1_signoff_5 and eco2_signoff_3: flat timing func +30.1/+2.3 ps, shift scan_en setup +3.02 ns and hold +12.2 ps (+43.7 ps into the slices), scan shift 8 chains of 432-433 and 9 of 160 to 2,026, SLVT 21.8 %/3.2 %, grid frozen at both levels (slice VDD 41,572 and VSS 41,143 shapes, top 65,510 and 65,012); check-clock-tree FAIL 71.0 ps over 2,349 registers (listed); check-bank-pin-markers could not run before eco2_signoff_3's DRC had written its markers"
 ci_revb_2,ffm_slice+ffm_top,CI,,,,,,,".ci/run on a clean clone of 8f653ba with an empty HOME, pinned to 9 cores beside a signoff run: 8 passed, 0 failed in 900 s"
+eco2_signoff_3,ffm_top,sign-off,+0.0301,,+0.0023,0,6638,2053,"full signoff run of ffm_top_eco2 with --record at 922b952: SIGNOFF OPEN, 29 passed, only the M4.W.3 tool row open; frozen 0 changes, equiv and rtl proved in full, 62 ECO cells of 82, port skew 40.3 ps, clock slew 33.1 ps, IR 0.78 %, 368.1 mW; mutants 27/30 and 20/20 (control 100 proved equivalent)"
+checks_b_6,ffm_top,own checks,,,,,,,"make check-bank-pin-markers on eco2_signoff_3's DRC markers: all 8,678 M4.W.3 markers on the slices' bank pins"

@@ -12,11 +12,12 @@ four 64x256 macros, dispatcher, merger, registers and clock crossings).
 
 ![Routed top (top_eco_7, made by scripts/layout_picture.py): four slices (R0, MY, MX, R180) around the spine, landing-buffer macros at its ends, top logic between them](doc/images/ffm_top_routed.png)
 
-**Not signed off.** Both slices read SIGNOFF PASS (`ffm_slice`, `ffm_slice_eco1`). The top
-reads SIGNOFF OPEN (`ffm_top`), because DRC fails on one rule of its deck, M4.W.3, which
-is a fault of the command (a `tool:` row, below), and every other check passes. Every
-own check passes but the top's register-tree spread, 71.0 ps against 30 ps, which three
-attempts did not close. Both open items stand in `signoff/pending`.
+**Not signed off.** Both slices read SIGNOFF PASS (`ffm_slice`, `ffm_slice_eco1`). Both tops
+read SIGNOFF OPEN (`ffm_top`, `ffm_top_eco2`), because DRC fails on one rule of its deck,
+M4.W.3, which is a fault of the command (a `tool:` row, below), and every other check
+passes. Every own check passes but the top's register-tree spread, 71.0 ps against 30 ps
+in both revisions, which three attempts did not close. Both open items stand in
+`signoff/pending`.
 
 The figures come from a rebuild of both levels of both revisions at four threads
 (`runs/reset_scan_rebuild.rst`). It followed two changes to the top: `in_ready` and
@@ -24,9 +25,9 @@ The figures come from a rebuild of both levels of both revisions at four threads
 `scan_en` is timed in shift against both clocks (`b6279cf`, `5f8793f`). Revision A's
 top was built and signed at commit `f221c19` (top_eco_7, top_signoff_7). The slices,
 whose inputs did not change, were rebuilt and signed at `1a94e3f` and `67f170b`
-(slice_signoff_7, eco1_signoff_5) with the figures of release_run_3. The revision B top (ECO 2 on the new top,
-eco2_7) was built at `f221c19`, and its sign-off run (eco2_signoff_3, at `922b952`) had
-not finished at this commit. Each stage ran with the committed make targets in the
+(slice_signoff_7, eco1_signoff_5) with the figures of release_run_3. The revision B top
+(ECO 2 on the new top, eco2_7) was built at `f221c19` and signed at `922b952`
+(eco2_signoff_3). Each stage ran with the committed make targets in the
 build tree, not as one `make signoff` from a clean clone. Release 1.0 (tag `v1.0`,
 commit `15fdbfb`, figures of release_run_3 at `d0f9efd`) predates both changes.
 
@@ -40,8 +41,8 @@ reset check, once brought to the fourth edge, failed on them.
 ## Targets and measured results
 
 Revision A is the base design and revision B carries the two ECOs (section Revision B).
-Figures come from the rebuild (slice_signoff_7, eco1_signoff_5, top_signoff_7, the own
-checks of checks_7) unless another run is named (`runs/runs.csv`, records in
+Figures come from the rebuild (slice_signoff_7, eco1_signoff_5, top_signoff_7,
+eco2_signoff_3, the own checks of checks_7 and checks_b_5) unless another run is named (`runs/runs.csv`, records in
 `runs/*.rst`, sign-off figures in `runs/signoff.csv`). Timing is with extracted
 parasitics, 5 % OCV and the specification's uncertainty, at SS 0.63 V 100 C (setup) and
 FF (hold) unless named. Paths through the SRAMs rest on their typical-only views (10 %
@@ -50,29 +51,29 @@ derate) and are estimates, as are power and IR drop.
 | target | specification | revision A | revision B |
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | PASS `ffm_slice` (29 checks) | PASS `ffm_slice_eco1` (30 checks) |
-| sign-off, top | SIGNOFF PASS | OPEN `ffm_top`: 28 pass, DRC open (M4.W.3 tool row) | not yet (eco2_signoff_3 running) |
+| sign-off, top | SIGNOFF PASS | OPEN `ffm_top`: 28 pass, DRC open (M4.W.3 tool row) | OPEN `ffm_top_eco2`: 29 pass, DRC open (M4.W.3 tool row) |
 | core clock, slice | 0.943 ns, no negative slack, both modes, every corner | setup +43.7 ps, hold +5.2 ps, shift setup +5.7 ns | setup +42.3 ps, hold +3.3 ps |
-| core clock, top | as above | setup +31.6 ps, hold +0.9 ps | not yet (eco2_signoff_3 running) |
-| flat timing across the levels (own check) | no negative slack, both modes | func setup +31.6 ps, hold +0.9 ps; shift `scan_en` setup +3.03 ns, hold +12.2 ps (into the slices +45.4 ps) | not yet (eco2_signoff_3 running) |
-| port-register skew, mode `func` | within 47.15 ps of the mean arrival | slice 31.2 ps, top 40.1 ps | slice 32.2 ps, top not yet (eco2_signoff_3 running) |
-| clock-pin slew at TT | 60 ps | slice 27.1 ps, top 32.8 ps | slice 36.1 ps, top not yet (eco2_signoff_3 running) |
-| top register tree (own target) | within 30 ps at SS | missed: 71.0 ps over 2,348 registers | not yet (eco2_signoff_3 running) |
-| data slew | 320 ps | met at both levels | met in the slice |
-| static IR drop | slice 1.0 %, top 2.0 % | slice 0.46 %, top 0.78 % (VSS) | slice 0.46 % |
-| power on the workload at TT | no limit | slice 80.1 mW, unit 367.8 mW | slice 80.2 mW |
-| throughput, unit | 1.0 cycle per beat at most | 1.000000 (100 requests x 64 candidates) | not yet (eco2_signoff_3 running) |
+| core clock, top | as above | setup +31.6 ps, hold +0.9 ps | setup +30.1 ps, hold +2.3 ps |
+| flat timing across the levels (own check) | no negative slack, both modes | func setup +31.6 ps, hold +0.9 ps; shift `scan_en` setup +3.03 ns, hold +12.2 ps (into the slices +45.4 ps) | func setup +30.1 ps, hold +2.3 ps; shift `scan_en` setup +3.02 ns, hold +12.2 ps (into the slices +43.7 ps) |
+| port-register skew, mode `func` | within 47.15 ps of the mean arrival | slice 31.2 ps, top 40.1 ps | slice 32.2 ps, top 40.3 ps |
+| clock-pin slew at TT | 60 ps | slice 27.1 ps, top 32.8 ps | slice 36.1 ps, top 33.1 ps |
+| top register tree (own target) | within 30 ps at SS | missed: 71.0 ps over 2,348 registers | missed: 71.0 ps over 2,349 registers |
+| data slew | 320 ps | met at both levels | met at both levels |
+| static IR drop | slice 1.0 %, top 2.0 % | slice 0.46 %, top 0.78 % (VSS) | slice 0.46 %, top 0.78 % (VSS) |
+| power on the workload at TT | no limit | slice 80.1 mW, unit 367.8 mW | slice 80.2 mW, unit 368.1 mW |
+| throughput, unit | 1.0 cycle per beat at most | 1.000000 (100 requests x 64 candidates) | 1.000000 |
 | throughput, slice | 31 cycles per candidate at most | 28.878 (15th to 64th result) | 28.878 |
 | short requests, unit | the bounds of *Ruapehu-FFM interface*, section Flow control | 20.0, 37.5, 38.5, 43.5, 46.5, 61.5 and 77.0 cycles a request for 0, 1, 2, 3, 4, 6 and 8 candidates | the same (bench run of the revision B sources) |
 | slice size | about 22,000 cells, at most 44,000 | 22,948 at synthesis, LANES = 4 | 23,168 at synthesis |
-| top size | about 12,000 cells, at most 24,000 | 8,355 at synthesis, 13,711 standard cells routed | not yet (eco2_signoff_3 running) |
-| ECO cells | at most 1 % of the level's cells added or moved | | slice 216 of 228; top 62 of 82 in the ECO stage (eco2_7) |
+| top size | about 12,000 cells, at most 24,000 | 8,355 at synthesis, 13,711 standard cells routed | 8,369 at synthesis, 13,722 routed |
+| ECO cells | at most 1 % of the level's cells added or moved | | slice 216 of 228, top 62 of 82 |
 | outlines | slice 2:1 at 46 % | slice 201.96 x 100.98 um (20,394 um2), placed at 46.15 %; top 423.92 x 263.96 um (111,898 um2) | unchanged |
 | M6 reserved in the slice | a third of the tracks | 33.5 % in six bands between strap pairs | unchanged |
 | channels between slices | at most 12 um | 9.96 um | unchanged |
-| SLVT share | at most 35 % | slice 21.8 %, top 3.2 % | slice 21.8 %, top not yet (eco2_signoff_3 running) |
-| scan | full scan, slice 8 chains, top 9 | slice 8 x 430-431 flops; top 9 chains, chains 0-7 through all four slices and the longest of 2,018 flops, chain 8 of 160 | slice 8 x 432-433; top not yet (eco2_signoff_3 running) |
-| coverage | 90 % lines and branches | 100 % and 100 % at both levels | 100 % and 100 % in the slice |
-| mutants | 26 of 30 and 14 of 20 | slice 30/30 and 18/20, top 27/30 and 19/20 | slice 30/30 and 18/20, top not yet (eco2_signoff_3 running) |
+| SLVT share | at most 35 % | slice 21.8 %, top 3.2 % | slice 21.8 %, top 3.2 % |
+| scan | full scan, slice 8 chains, top 9 | slice 8 x 430-431 flops; top 9 chains, chains 0-7 through all four slices and the longest of 2,018 flops, chain 8 of 160 | slice 8 x 432-433; top 9 chains, the longest of 2,026 flops, chain 8 of 160 |
+| coverage | 90 % lines and branches | 100 % and 100 % at both levels | 100 % and 100 % at both levels |
+| mutants | 26 of 30 and 14 of 20 | slice 30/30 and 18/20, top 27/30 and 19/20 | slice 30/30 and 18/20, top 27/30 and 20/20 |
 
 The scan, SLVT, flat-timing and register-tree rows are the own checks (`make checks`,
 `make signoff-checks-b`), run on the final databases and the signoff command's
@@ -102,7 +103,8 @@ scan insertion, stitching and reordering by clock leaf, floorplans, power grids
 (the top's M7 grid over the slices brought its drop from 11.0 % in top_signoff_2 to
 0.78 %), placement, clock trees and routing to GDS at both levels, both ECOs on the frozen
 databases, the sign-off of revision A's top and of both slices, and the own checks in the
-table. CI (`.ci/run`) builds revision B's sources from the patches and runs the function
+table, the hand-off views of both revisions (`make handoff`, handoff_A_2 and
+handoff_B_2). CI (`.ci/run`) builds revision B's sources from the patches and runs the function
 checks of all four configurations.
 
 Open, each a row in `signoff/pending`:
@@ -118,12 +120,6 @@ Open, each a row in `signoff/pending`:
   marker lies on a bank pin (`make check-bank-pin-markers`, and in
   `make signoff-checks-b` for revision B), and the slice's own run of the same GDS
   passes.
-
-- Revision B's top (ECO 2 on the rebuilt top, eco2_7) had not finished its sign-off
-  run (eco2_signoff_3) at this commit, and its own checks (`make signoff-checks-b`) had
-  not run, nor had its hand-off views (`make handoff REVISION=B`, last written from the
-  release 1.0 databases as handoff_B_1). Revision A's were written from the rebuilt
-  databases (handoff_A_2).
 
 Weaknesses that pass their checks:
 
@@ -159,8 +155,8 @@ The bench misses these mutants of the default draw, each for the reason given:
 
 Control mutant 100 of the top (`beat_valid` stuck at 1 where the slot manager loads
 `group_slot_q`) survives. That register is read only after the next valid first beat
-loads it again. An earlier base run proved it equivalent, but neither top_signoff_7 nor
-the revision B runs decided it (`runs/eco2_top.rst`). A draw with another seed
+loads it again. eco2_signoff_3 proved it equivalent, but top_signoff_7 did not decide it
+(`runs/eco2_top.rst`). A draw with another seed
 (review_mutants_1) found a mutant that the top's bench missed, a request slot whose
 candidate count wraps when a candidate joins in the cycle another leaves. Each case
 began with a core reset, which freed the slot again. The stall test now sends three
@@ -184,10 +180,10 @@ Each has its own sign-off configuration (`signoff/ffm_slice_eco1.toml`,
 | revision B item | bound | measured | run |
 |---|---|---|---|
 | ECO 1 cells | at most 1 % of the first synthesis, 22,838 cells (228), added or moved | 216 added (195 of the patch with 17 registers, 21 repair cells), none moved | eco1_6 |
-| ECO 2 cells | at most 1 % of the first synthesis, 8,239 cells (82), added or moved | 62 added in the ECO stage (59 of the patch with 1 register, 3 hold buffers), 51 gates removed; sign-off count not yet run | eco2_7 |
-| equivalence, ECO database to the patched netlist | each ECO proven equivalent to its changed RTL | proved with `scan_en` at 0: slice 3,460 registers, 59 outputs and 688 macro inputs; top not yet run on the rebuilt top | eco1_signoff_5 |
-| equivalence, patched netlist to the patched RTL | as above | proved with `scan_en` at 0, the slice but for 20 of 3,563 register next states (lane operand selects), which matched in 64 random runs of 20,000 cycles; top not yet run on the rebuilt top | eco1_signoff_5 |
-| frozen items | ports, pins, outline, placement, clock tree, grid | slice unchanged but the named ECO cells (0 changes in every item); top not yet run on the rebuilt top | eco1_signoff_5 |
+| ECO 2 cells | at most 1 % of the first synthesis, 8,239 cells (82), added or moved | 62 added (59 of the patch with 1 register, 3 hold buffers), 51 gates removed, none moved | eco2_7, eco2_signoff_3 |
+| equivalence, ECO database to the patched netlist | each ECO proven equivalent to its changed RTL | proved with `scan_en` at 0: slice 3,460 registers, 59 outputs and 688 macro inputs; top 2,509 registers, 100 outputs and 3,168 macro inputs | eco1_signoff_5, eco2_signoff_3 |
+| equivalence, patched netlist to the patched RTL | as above | proved with `scan_en` at 0, the slice but for 20 of 3,563 register next states (lane operand selects), which matched in 64 random runs of 20,000 cycles; the top in full | eco1_signoff_5, eco2_signoff_3 |
+| frozen items | ports, pins, outline, placement, clock tree, grid | unchanged at both levels but the named ECO cells (0 changes in every item); grid by the own check | eco1_signoff_5, eco2_signoff_3, checks_b_5 |
 
 Records: `runs/eco1_slice.rst`, `runs/eco2_top.rst`.
 
