@@ -102,17 +102,17 @@ benches with coverage and mutants, constraints by mode (`func`, `shift`, with
 scan insertion, stitching and reordering by clock leaf, floorplans, power grids
 (the top's M7 grid over the slices brought its drop from 11.0 % in top_signoff_2 to
 0.78 %), placement, clock trees and routing to GDS at both levels, both ECOs on the frozen
-databases, the sign-off of revision A's top and of both slices, and the own checks in the
-table, the hand-off views of both revisions (`make handoff`, handoff_A_2 and
-handoff_B_2). CI (`.ci/run`) builds revision B's sources from the patches and runs the function
-checks of all four configurations.
+databases, the own checks in the table, and the hand-off views of both revisions
+(`make handoff`, handoff_A_2 and handoff_B_2). CI (`.ci/run`) builds revision B's
+sources from the patches and runs the function checks of all four configurations.
 
 Open, each a row in `signoff/pending`:
 
 - The top's register tree spreads 71.0 ps at SS against the 30 ps target (own check,
   top_signoff_7), after three attempts. They gave 106 ps (top_cts_4), 66.8 ps
-  (clock_tree_1) and 62.8 ps (top_signoff_5), the best, on the top before the rebuild. The ingress groups are clocked 12 ps
-  early on purpose (clock_tree_1). The registers at the late end are those of the
+  (clock_tree_1) and 62.8 ps (top_signoff_5), the best, on the top before the rebuild.
+  Revision B reads the same 71.0 ps. The ingress groups are clocked 12 ps early on
+  purpose (clock_tree_1). The registers at the late end are those of the
   east landing buffer and the dispatcher's east bus, whose clock gates sit 100 um or
   more away. Port-register skew, hold and setup pass at every corner.
 - The top's DRC reads the slices' banks without their LEF pins, so the slice grid's
@@ -126,9 +126,8 @@ Weaknesses that pass their checks:
 - The rebuilt top's margins are thin: hold +0.9 ps at FF on a scan path into the ingress
   registers, which the routed-database ECO stage repairs only below 0 ps, and a
   port-register skew of 40.1 ps against 47.15 ps (20.6 ps before the rebuild).
-- Hold margin in revision B's slices is thin: +3.3 ps in the slice's sign-off and
-  +1.8 ps in flat timing on the release 1.0 databases, on scan inputs of registers that
-  ECO 1 added.
+- Hold margin in revision B's slice is thin: +3.3 ps in its sign-off, on scan inputs of
+  registers that ECO 1 added. Revision B's flat timing reads +2.3 ps of hold.
 - Each level cuts its own chains within one flop, but a top chain passes four slice
   chains of 430 or 431 flops, so the top's chains 0 to 7 differ by up to five flops.
   The longest, 2,018 flops, sets the shift time, about 0.1 % over an even split.
@@ -201,9 +200,9 @@ project's sign-off.
 | `make eco1`, `make eco2` | revision B: ECO 1 on the routed slice, ECO 2 on the routed top with the ECO 1 slice, under `build/eco` |
 | `make signoff` | both levels of both revisions from a clean checkout to GDS, `signoff run` at each, then the own checks on the final databases. Each level's signoff run overlaps the next build. It takes about five hours at four threads. |
 | `make handoff REVISION=A` (or `B`) | hand-off views of each level: GDS, LEF, Liberty and SPEF at each corner, netlist, stand-alone SDC for each mode |
-| `make checks` | the own checks: four-state reset check, lane bench, model tests, scan shift, flat timing, register-tree spread, SLVT, utilization, channels |
-| `make signoff-checks-b` | the own checks of revision B: scan shift, flat timing, register-tree spread, SLVT, the bank-pin markers of its top's DRC, and each ECO database's supply grid against its base |
-| `make ci` | what CI runs (`.ci/run`): function checks of both levels, the slice through placement with its floorplan check, and `signoff --early` at both levels |
+| `make checks` | the own checks: four-state reset check, lane bench, model tests, scan shift, flat timing in both modes, register-tree spread, SLVT, utilization, channels |
+| `make signoff-checks-b` | the own checks of revision B: scan shift, flat timing in both modes, register-tree spread, SLVT, the bank-pin markers of its top's DRC, and each ECO database's supply grid against its base |
+| `make ci` | what CI runs (`.ci/run`, which runs the steps in three lanes with a log each): function checks of both levels in both revisions (the revision B sources made from `eco/`, failing on a hunk that needs an offset), the slice through placement with its floorplan check, and `signoff --early` at both levels |
 | `signoff run signoff/ffm_slice.toml` | the full sign-off of a level (from the project root) |
 
 Each stage is redone only when the content of its inputs changes. `build/` may be
