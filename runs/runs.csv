@@ -93,3 +93,4 @@ checks_b_5,ffm_slice+ffm_top,own checks,+0.0301,,+0.0023,,,,"make signoff-checks
 ci_revb_2,ffm_slice+ffm_top,CI,,,,,,,".ci/run on a clean clone of 8f653ba with an empty HOME, pinned to 9 cores beside a signoff run: 8 passed, 0 failed in 900 s"
 eco2_signoff_3,ffm_top,sign-off,+0.0301,,+0.0023,0,6638,2053,"full signoff run of ffm_top_eco2 with --record at 922b952: SIGNOFF OPEN, 29 passed, only the M4.W.3 tool row open; frozen 0 changes, equiv and rtl proved in full, 62 ECO cells of 82, port skew 40.3 ps, clock slew 33.1 ps, IR 0.78 %, 368.1 mW; mutants 27/30 and 20/20 (control 100 proved equivalent)"
 checks_b_6,ffm_top,own checks,,,,,,,"make check-bank-pin-markers on eco2_signoff_3's DRC markers: all 8,678 M4.W.3 markers on the slices' bank pins"
+faults_2,ffm_slice+ffm_top,own checks,,,,,,,"make check-faults on the rebuilt placed databases (tests/faults/run_faults.sh): every own check fails on its bad input, among them flat timing in shift on a shift SDC with scan_en held high (cannot run: no path from scan_en into a slice)"
