@@ -216,8 +216,9 @@ scan ports are timed at speed in the functional mode as well, because the scan
 inputs of the flops keep their checks there. In shift, ``scan_en`` switches
 between shift and capture within its budget after each shift clock's edge. The
 ``clk`` flops and clock gates take it against ``clk`` and the ``hclk`` ones against
-``hclk``, and its timing from one clock to the other is a false path, since the
-two clocks are asynchronous. The functional mode holds it at 0 by case analysis.
+``hclk``. From one clock to the other it is bounded to one shift period (10 ns)
+without a hold check, since the two clocks are asynchronous. The functional mode
+holds it at 0 by case analysis.
 
 The budgets count from the clock edge as it arrives at the block's registers, not
 at its clock pin. In the delivered SDC each port delay therefore names a

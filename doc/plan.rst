@@ -269,8 +269,9 @@ The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 capture within the scan ports' budget (section Timing budget) after each shift
 clock's edge, counted from the mean clock arrival at that clock's registers like
 every port budget. The ``clk`` flops and clock gates take it against ``clk`` and
-the ``hclk`` ones against ``hclk``, and its pairing across the two asynchronous
-clocks is a false path. In ``func`` it is held at 0 by case analysis. The flow's
+the ``hclk`` ones against ``hclk``. From one clock to the other it is bounded to
+one shift period (10 ns) without a hold check, since the two clocks are
+asynchronous. In ``func`` it is held at 0 by case analysis. The flow's
 hold repair after the clock tree lifts that case analysis for one pass, so that
 the hold paths of ``scan_en`` are repaired too. The uncertainty is 28 ps for setup
 and 8 ps for hold in both modes. Timing is signed off at SS, 0.63 V, 100 C with
