@@ -51,7 +51,8 @@ proc eco_restore_rules {} {
   utl::info FLW 998 "ECO: non-default rules of [dict size $::kept_rules] tree nets restored"
 }
 
-# Targets. The window keeps port registers well inside the 47 ps bar. The clock slew
+# Targets. The window around the mean register arrival fits the register tree's 30 ps
+# spread and keeps the port registers well inside the 47 ps bar. The clock slew
 # bar is 60 ps at the typical corner, about 80 ps at the slow one.
 set window 15.0
 set stage_delay 22.0
@@ -168,6 +169,22 @@ proc eco_buffer_chain {source iterms count} {
     $iterm disconnect
     $iterm connect $source
   }
+}
+
+# Buffers of the tree left without a load, and the nets that fed them, are removed up to
+# the first net that still has a load. Returns the name of that net.
+proc eco_remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [eco_driver $net]
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]] \
+      || [regexp {^clk_(tap|pad|trunk|root|registers|delay|slices)} [$driver getName]]} break
+    set above [[$driver findITerm A] getNet]
+    utl::info FLW 1244 "ECO: clock buffer [$driver getName] has no load left and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $above
+  }
+  expr {$net eq "NULL" ? "" : [$net getName]}
 }
 
 # Slew and capacitance checks as report_check_types gives them: {kind pin limit value}.
@@ -343,7 +360,21 @@ proc eco_violations {} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
 
+# Spread of the clk registers' latest arrival (ps)
+proc eco_register_spread {} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[eco_is_register $pin]} {
+      lappend arrivals [eco_arrival $pin]
+    }
+  }
+  list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
 proc eco_summary {label} {
+  lassign [eco_register_spread] earliest latest
+  utl::info FLW 1242 [format "ECO %s: clk registers arrive from %.1f to %.1f ps at the slow corner, a spread of %.1f ps" \
+    $label $earliest $latest [expr {$latest - $earliest}]]
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
     set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
@@ -356,82 +387,293 @@ proc eco_summary {label} {
 
 # Clock decisions, all on the extracted arrivals
 #
-# Sign-off holds the registers on port paths within 5 % of the period of each clock's
-# mean register arrival, at every corner. Placement estimates misjudged the routed tree
-# by about 20 ps at the west end of the spine, so the balance is finished here: late port
-# registers of one leaf are fed by a buffer of their own from higher up the tree, and
-# an early group goes behind buffers of its own.
+# The tree stage balances its groups on placement estimates, and the routed tree strays
+# from them: the far ends of the east trunk come out up to 45 ps late and some gated
+# groups 25 ps early. Every register of the clock is therefore brought within the window
+# of the mean register arrival here, which also keeps the port registers well inside
+# sign-off's skew bar of 5 % of the period. A group that is off as a whole (a tap buffer
+# or clock gate with the tree below it) loses delay buffers of the tree stage ahead of
+# its head, or gets new ones. Registers still outside the window after that, as predicted
+# from the delays of those buffers, are handled by leaf: late ones are fed by a buffer of
+# their own from higher up their group's tree, and early ones go behind buffers of their own.
 set clock clk
-set ports [get_ports {in_valid in_data* in_ready out_valid out_ready out_data* scan_in* scan_out*}]
+set registers {}
+set unconnected 0
 set sum 0.0
-set count 0
 foreach pin [all_registers -clock $clock -clock_pins] {
   if {![eco_is_register $pin]} continue
-  set arrival [eco_arrival $pin]
-  set sum [expr {$sum + $arrival}]
-  incr count
-}
-set mean [expr {$sum / $count}]
-
-set late_groups [dict create]
-set early_groups [dict create]
-set stayed 0
-set unconnected 0
-set earliest 0.0
-set latest 0.0
-foreach pin [eco_port_registers $clock $ports] {
   set iterm [eco_connected_iterm $pin]
   if {$iterm eq ""} {
     incr unconnected
     continue
   }
   set arrival [eco_arrival $pin]
-  set offset [expr {$arrival - $mean}]
-  set earliest [expr {min($earliest, $offset)}]
-  set latest [expr {max($latest, $offset)}]
-  if {$offset < -$window} {
-    dict lappend early_groups [[$iterm getNet] getName] [list $iterm $offset]
-    continue
+  set sum [expr {$sum + $arrival}]
+  lappend registers [list $iterm $arrival $pin]
+}
+set mean [expr {$sum / [llength $registers]}]
+set arrivals [lmap register $registers {lindex $register 1}]
+utl::info FLW 1240 [format "ECO: %s registers from %.1f to %+.1f ps of their mean arrival %.1f ps at the slow corner" \
+  $clock [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}] $mean]
+
+# The tap buffer or clock gate that a clock pin hangs from, or "" where there is none
+proc eco_group_head {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match "clk_tap_*" [$driver getName]] || [string match "ICG*" $master]} {
+      return $driver
+    }
+    if {![string match "BUF*" $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  if {$offset <= $window} continue
-  dict lappend late_groups [[$iterm getNet] getName] [list $iterm $offset]
+  return ""
 }
 
-# A late group taps the tree further up: from the input net of the buffer that many
-# levels above its leaf for which the buffer's input arrival plus one light buffer
-# comes closest to the mean, without passing a clock gate.
-set taps {}
-dict for {leaf members} $late_groups {
-  set iterms {}
-  foreach member $members {
-    lappend iterms [lindex $member 0]
+proc eco_head_input {head} {
+  set input [$head findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [$head findITerm A]
   }
+  return $input
+}
+
+proc eco_iterm_pin {iterm} {
+  get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The tree stage's delay buffers ahead of a head, nearest first, while each drives only the next
+proc eco_pads_above {head} {
+  set pads {}
+  set net [[eco_head_input $head] getNet]
+  while {$net ne "NULL"} {
+    set driver [eco_driver $net]
+    if {$driver eq "" || ![string match "clk_pad_*" [$driver getName]] || [llength [$net getITerms]] != 2} break
+    lappend pads $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $pads
+}
+
+# Delays of those buffers of the weakest size on the routed tree, with their input slew.
+# A new one placed at a head sees the slew that the head sees now, which ranges from a
+# sharp edge behind another buffer to the slow end of a trunk wire.
+set ::pad_delays {}
+foreach inst [$block getInsts] {
+  if {![string match "clk_pad_*" [$inst getName]] || [$inst getMaster] ne $delay_buffer} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [llength [$output getITerms]] != 2} continue
+  set input_pin [get_pins [$inst getName]/A]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend ::pad_delays [list [get_property $input_pin slew_max_rise] \
+        [expr {[eco_arrival [eco_iterm_pin $iterm]] - [eco_arrival $input_pin]}]]
+    }
+  }
+}
+
+# Delay of a new buffer at an input pin, as that of the buffer whose input slew is nearest
+proc eco_pad_delay {pin} {
+  set slew [get_property $pin slew_max_rise]
+  set best $::stage_delay
+  set best_error 1e9
+  foreach entry $::pad_delays {
+    lassign $entry pad_slew delay
+    if {abs($pad_slew - $slew) < $best_error} {
+      set best $delay
+      set best_error [expr {abs($pad_slew - $slew)}]
+    }
+  }
+  return $best
+}
+
+# Groups off as a whole. A late one bypasses as many of its delay buffers as bring it
+# nearest the mean; an early one gets as many new ones.
+set members [dict create]
+set group_pins [dict create]
+foreach register $registers {
+  lassign $register iterm arrival pin
+  set head [eco_group_head $iterm]
+  set name [expr {$head eq "" ? "" : [$head getName]}]
+  dict lappend members $name [expr {$arrival - $mean}]
+  dict lappend group_pins $name $pin
+}
+set bypasses {}
+set pad_inserts {}
+set shifts [dict create]
+set total_shift 0.0
+dict for {name offsets} $members {
+  if {$name eq ""} continue
+  set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  if {abs($offset) <= $window} continue
+  set head [$block findInst $name]
+  set best_shift 0.0
+  set best_count 0
+  if {$offset > 0} {
+    set input_pin [eco_iterm_pin [eco_head_input $head]]
+    set count 0
+    foreach pad [eco_pads_above $head] {
+      incr count
+      set shift [expr {[eco_arrival [get_pins [$pad getName]/A]] - [eco_arrival $input_pin]}]
+      if {abs($offset + $shift) < abs($offset + $best_shift) - 3.0} {
+        set best_shift $shift
+        set best_count $count
+      }
+    }
+    if {$best_count > 0} {
+      lappend bypasses [list $name $best_count]
+    }
+  } else {
+    set pad_delay [eco_pad_delay [eco_iterm_pin [eco_head_input $head]]]
+    set best_count [expr {int(round(-$offset / $pad_delay))}]
+    set best_shift [expr {$best_count * $pad_delay}]
+    if {$best_count > 0 && abs($offset + $best_shift) < abs($offset) - 3.0} {
+      lappend pad_inserts [list $name $best_count]
+    } else {
+      set best_shift 0.0
+    }
+  }
+  if {$best_shift != 0.0} {
+    dict set shifts $name $best_shift
+    set total_shift [expr {$total_shift + $best_shift * [llength $offsets]}]
+    utl::info FLW 1241 [format "ECO: clock group %s (%d registers) at %+.1f ps, %s %d delay buffers, predicted %+.1f ps" \
+      $name [llength $offsets] $offset [expr {$best_shift < 0 ? "bypassing" : "adding"}] $best_count [expr {$offset + $best_shift}]]
+  }
+}
+
+# Fine step: a group that stays where it is takes the size of the buffer ahead of its
+# head, or of its head where that is a tap buffer, that brings its mean nearest the
+# goal. Only a size changes, so the routed wires and their parasitics stay valid and
+# the arrivals of each size are measured rather than predicted.
+proc eco_group_offset {pins mean} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [eco_arrival $pin]}]
+  }
+  expr {$sum / [llength $pins] - $mean}
+}
+set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set fine_window 4.0
+set goal [expr {$total_shift / [llength $registers]}]
+set resizes {}
+dict for {name offsets} $members {
+  if {$name eq "" || [dict exists $shifts $name]} continue
+  set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  if {abs($offset - $goal) <= $fine_window} continue
+  set head [$block findInst $name]
+  set stage [eco_driver [[eco_head_input $head] getNet]]
+  if {$stage eq "" || ![string match "clk_pad_*" [$stage getName]]} {
+    set stage [expr {[string match "clk_tap_*" $name] ? $head : ""}]
+  }
+  if {$stage eq ""} continue
+  set original [$stage getMaster]
+  set best $original
+  set best_offset $offset
+  foreach size $sizes {
+    set master [$db findMaster $size]
+    if {$master eq $original} continue
+    $stage swapMaster $master
+    set trial [eco_group_offset [dict get $group_pins $name] $mean]
+    if {abs($trial - $goal) < abs($best_offset - $goal) - 1.0} {
+      set best $master
+      set best_offset $trial
+    }
+  }
+  $stage swapMaster $original
+  if {$best eq $original} continue
+  lappend resizes [list [$stage getName] [$best getName]]
+  dict set shifts $name [expr {$best_offset - $offset}]
+  set total_shift [expr {$total_shift + ($best_offset - $offset) * [llength $offsets]}]
+  utl::info FLW 1243 [format "ECO: clock group %s (%d registers) at %+.1f ps, %s %s -> %s, measured %+.1f ps" \
+    $name [llength $offsets] $offset [$stage getName] [$original getName] [$best getName] $best_offset]
+}
+set mean_shift [expr {$total_shift / [llength $registers]}]
+
+# Registers outside the window after those shifts, by leaf
+set late_groups [dict create]
+set early_groups [dict create]
+set heads [dict create]
+foreach register $registers {
+  lassign $register iterm arrival pin
+  set head [eco_group_head $iterm]
+  set shift 0.0
+  if {$head ne "" && [dict exists $shifts [$head getName]]} {
+    set shift [dict get $shifts [$head getName]]
+  }
+  set offset [expr {$arrival - $mean + $shift - $mean_shift}]
+  set leaf [[$iterm getNet] getName]
+  dict set heads $leaf [list $head $shift]
+  if {$offset < -$window} {
+    dict lappend early_groups $leaf [list $iterm $offset $pin]
+  } elseif {$offset > $window} {
+    dict lappend late_groups $leaf [list $iterm $offset $pin]
+  }
+}
+
+# A late group taps its tree further up: from the input net of the buffer that many
+# levels above its leaf, without passing its head, where a light buffer of its own (or
+# for a few registers, the bare net) brings it nearest the mean. The delay of a new
+# buffer is taken from one with a single load, so one that drives a group must land
+# well inside the window.
+set taps {}
+set stayed 0
+dict for {leaf group} $late_groups {
+  set iterms [lmap member $group {lindex $member 0}]
+  set offsets [lmap member $group {lindex $member 1}]
+  set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  lassign [dict get $heads $leaf] head shift
   set net [$block findNet $leaf]
   set best ""
-  set best_error 1e9
+  set best_error [expr {$offset - 3.0}]
   for {set level 1} {$level <= 4} {incr level} {
     set driver [eco_driver $net]
-    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} break
+    if {$driver eq "" || $driver eq $head || ![string match "BUF*" [[$driver getMaster] getName]]} break
     set input [$driver findITerm A]
     set input_pin [get_pins -quiet "[$driver getName]/A"]
     if {$input eq "NULL" || $input_pin eq ""} break
     set net [$input getNet]
     if {$net eq "NULL"} break
-    set predicted [expr {[eco_arrival $input_pin] + $stage_delay - $mean}]
-    if {$predicted < -$window} break
-    if {abs($predicted) < $best_error} {
-      set best $net
-      set best_error [expr {abs($predicted)}]
+    set bare [expr {[eco_arrival $input_pin] - $mean + $shift - $mean_shift}]
+    set buffered [expr {$bare + [eco_pad_delay $input_pin]}]
+    if {abs($buffered) < $best_error && abs($buffered) <= $window / 2} {
+      set best [list $net 1]
+      set best_error [expr {abs($buffered)}]
     }
+    if {[llength $iterms] <= 4 && abs($bare) < $best_error} {
+      set best [list $net 0]
+      set best_error [expr {abs($bare)}]
+    }
+    if {$buffered < -$window} break
   }
   if {$best eq ""} {
     incr stayed [llength $iterms]
     continue
   }
-  lappend taps [list $best $iterms]
+  lappend taps [list {*}$best $iterms]
 }
-utl::info FLW 983 [format "ECO: %s mean register arrival %.1f ps at the slow corner; port registers from %.1f to %+.1f ps of it; %d late groups to tap higher, %d late registers without a tap, %d early groups, %d clock pins without a net" \
-  $clock $mean $earliest $latest [llength $taps] $stayed [dict size $early_groups] $unconnected]
+
+# An early group goes behind as many light buffers as bring it well inside the window.
+set chains {}
+dict for {leaf group} $early_groups {
+  set iterms [lmap member $group {lindex $member 0}]
+  set offsets [lmap member $group {lindex $member 1}]
+  set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  set delay [eco_pad_delay [lindex $group 0 2]]
+  set stages [expr {int(round(-$offset / $delay))}]
+  if {$stages > 0 && abs($offset + $stages * $delay) <= $window / 2} {
+    lappend chains [list $leaf $iterms $stages]
+  } else {
+    incr stayed [llength $iterms]
+  }
+}
+utl::info FLW 983 [format "ECO: %d groups bypass delay buffers, %d get new ones, %d are resized; by leaf %d late groups tap higher, %d early groups go behind buffers, %d registers outside the window stay; %d clock pins without a net" \
+  [llength $bypasses] [llength $pad_inserts] [llength $resizes] [llength $taps] [llength $chains] $stayed $unconnected]
 
 # Clock pins whose slew is high get a buffer beside them, fed from their leaf.
 set slow_sinks {}
@@ -443,7 +685,7 @@ foreach pin [all_registers -clock_pins] {
   lappend slow_sinks $iterm
   utl::info FLW 984 [format "ECO: clock pin %s slew %.1f ps at the slow corner" [get_full_name $pin] $slew]
 }
-set clock_edits [expr {[llength $taps] + [dict size $early_groups] + [llength $slow_sinks]}]
+set clock_edits [expr {[llength $bypasses] + [llength $pad_inserts] + [llength $resizes] + [llength $taps] + [llength $chains] + [llength $slow_sinks]}]
 
 # Rounds of repair, routing and extraction
 #
@@ -474,32 +716,63 @@ for {set round 1} {$round <= $rounds} {incr round} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked [$inst getName]
     }
   }
   global_route -start_incremental
 
   set touched {}
   if {$tree} {
+    foreach bypass $bypasses {
+      lassign $bypass name count
+      set head [$block findInst $name]
+      set pads [lrange [eco_pads_above $head] 0 [expr {$count - 1}]]
+      set above [[[lindex $pads end] findITerm A] getNet]
+      set input [eco_head_input $head]
+      $input disconnect
+      $input connect $above
+      lappend touched [$above getName]
+      foreach pad $pads {
+        set output [[$pad findITerm Y] getNet]
+        odb::dbInst_destroy $pad
+        if {[llength [$output getITerms]] == 0} {
+          odb::dbNet_destroy $output
+        }
+      }
+    }
+    foreach insert $pad_inserts {
+      lassign $insert name count
+      set head [$block findInst $name]
+      set input [eco_head_input $head]
+      lappend touched [[$input getNet] getName]
+      eco_buffer_chain [$input getNet] [list $input] $count
+    }
+    foreach resize $resizes {
+      lassign $resize name master
+      [$block findInst $name] swapMaster [$db findMaster $master]
+    }
     foreach tap $taps {
-      lassign $tap net iterms
+      lassign $tap net buffered iterms
       foreach iterm $iterms {
         lappend touched [[$iterm getNet] getName]
       }
       lappend touched [$net getName]
-      eco_buffer_chain $net $iterms 1
-    }
-    dict for {leaf members} $early_groups {
-      set net [$block findNet $leaf]
-      if {$net eq "NULL"} continue
-      set offsets {}
-      set iterms {}
-      foreach member $members {
-        lappend iterms [lindex $member 0]
-        lappend offsets [lindex $member 1]
+      set leaves [lsort -unique [lmap iterm $iterms {[$iterm getNet] getName}]]
+      if {$buffered} {
+        eco_buffer_chain $net $iterms 1
+      } else {
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $net
+        }
       }
-      set group_mean [expr {([tcl::mathop::+ {*}$offsets]) / [llength $offsets]}]
-      set stages [expr {max(1, int(round(-$group_mean / $stage_delay)))}]
+      foreach leaf $leaves {
+        lappend touched {*}[eco_remove_unloaded [$block findNet $leaf]]
+      }
+    }
+    foreach chain $chains {
+      lassign $chain leaf iterms stages
+      set net [$block findNet $leaf]
       lappend touched $leaf
       eco_buffer_chain $net $iterms $stages
     }
@@ -545,8 +818,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {[llength $changed] > 0} {
     detailed_placement
   }
-  foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
   }
