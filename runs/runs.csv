@@ -94,3 +94,9 @@ ci_revb_2,ffm_slice+ffm_top,CI,,,,,,,".ci/run on a clean clone of 8f653ba with a
 eco2_signoff_3,ffm_top,sign-off,+0.0301,,+0.0023,0,6638,2053,"full signoff run of ffm_top_eco2 with --record at 922b952: SIGNOFF OPEN, 29 passed, only the M4.W.3 tool row open; frozen 0 changes, equiv and rtl proved in full, 62 ECO cells of 82, port skew 40.3 ps, clock slew 33.1 ps, IR 0.78 %, 368.1 mW; mutants 27/30 and 20/20 (control 100 proved equivalent)"
 checks_b_6,ffm_top,own checks,,,,,,,"make check-bank-pin-markers on eco2_signoff_3's DRC markers: all 8,678 M4.W.3 markers on the slices' bank pins"
 faults_2,ffm_slice+ffm_top,own checks,,,,,,,"make check-faults on the rebuilt placed databases (tests/faults/run_faults.sh): every own check fails on its bad input, among them flat timing in shift on a shift SDC with scan_en held high (cannot run: no path from scan_en into a slice)"
+top_eco_8,ffm_top,ECO stage,+0.0075,,+0.0062,0,0,,"final stage with every clk register balanced (first version, not committed): 5 groups bypass delay buffers, 3 get new ones, leaf retaps through a buffer each; own-register spread of the latest SS arrival 77.8 -> 53.7 ps; the control receiver's two registers 39 ps late behind a buffer on their ICGx1 output; setup +7.5 ps SS, hold +6.2 ps FF on the stage extraction"
+top_eco_9,ffm_top,ECO stage,+0.0079,,+0.0093,0,0,,"final stage of 1f91768: 5 groups bypass delay buffers, 3 get new ones, 8 resized by measured arrival, 2 registers retapped on the bare gate output, 3 unloaded tree buffers removed; round 1 markers 1,367 -> 71 -> 54 -> 0, round 2 42 hold buffers, markers 865 -> 0; spread of the latest SS arrival 44.0 ps; setup +7.9 ps SS, hold +9.3 ps FF on the stage extraction"
+top_signoff_8,ffm_top,sign-off,+0.0063,,+0.0087,0,6638,2052,"full signoff run with --record on top_eco_9 (1f91768): SIGNOFF OPEN, 28 passed, only the M4.W.3 tool row open (6,638 markers, tried again); setup +6.3 ps SS (out_ready to u_skid.out_result[54]), hold +9.3 ps func FF and +8.7 ps shift FF; port skew 19.4 ps (func SS), clock slew 30.4 ps TT, IR 0.79 %, 367.8 mW; mutants 27/30 and 20/20"
+checks_8,ffm_slice+ffm_top,own checks,+0.0063,,+0.0081,,,,"make checks on top_eco_9 with top_signoff_8's extraction: flat timing func +6.3/+8.1 ps, shift scan_en setup +3.03 ns and hold +8.4 ps (+44.0 ps into the slices), scan shift 8 and 9 chains (160 to 2,018), SLVT 21.8 %/3.2 % (13,733 top cells), utilization 46.15 %, channels 9.96 um, xprop, lane and model pass; check-clock-tree FAIL 38.6 ps over 2,348 registers (395.6 to 434.2 ps, listed)"
+eco2_8,ffm_top,ECO,+0.0078,,+0.0062,,0,,"ECO 2 on top_eco_9 with the eco1_6 slice: 59 patch cells (1 register), 51 gates removed (the frozen except list unchanged), one round of 1 hold buffer; stage extraction setup +7.8 ps SS, hold +6.2 ps FF"
+handoff_A_3,ffm_slice+ffm_top,hand-off,,,,,,,"make handoff REVISION=A on top_eco_9: every read-back check passed; mean clock arrival at the top's registers clk 0.377/0.301/0.257 ns, hclk 0.175/0.136/0.113 ns at SS/TT/FF"

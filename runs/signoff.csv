@@ -29,19 +29,19 @@ ffm_slice_eco1,wire_length_um,238302
 ffm_top,bench_cycles_per_beat,1
 ffm_top,bench_workload_end_ns,49155.8
 ffm_top,bench_workload_start_ns,73.554
-ffm_top,cell_area_um2,2051.83
+ffm_top,cell_area_um2,2052.31
 ffm_top,core_area_um2,111450
 ffm_top,die_area_um2,111898
 ffm_top,excepted_endpoints,5544
 ffm_top,exceptions,11
-ffm_top,hold_slack_ns,0.000877
+ffm_top,hold_slack_ns,0.008716
 ffm_top,max_delays_ns,10.943
 ffm_top,period_ns,0.943
-ffm_top,power_mw,367.843
-ffm_top,setup_slack_ns,0.031598
+ffm_top,power_mw,367.828
+ffm_top,setup_slack_ns,0.006256
 ffm_top,synth_cells,8355
 ffm_top,timed_endpoints,19050
-ffm_top,wire_length_um,396928
+ffm_top,wire_length_um,396953
 ffm_top_eco2,bench_cycles_per_beat,1
 ffm_top_eco2,bench_workload_end_ns,49155.8
 ffm_top_eco2,bench_workload_start_ns,73.554
