@@ -13,7 +13,7 @@ The block is not signed off. In the current build, both slices pass their full
 sign-off, and the top passes every check but DRC, where the only open row is a
 fault of the sign-off command's deck with the slices' banks, listed in
 ``signoff/pending``. The figures below come from slice_signoff_5 and
-top_signoff_7. The rebuilt slice (slice_signoff_7) repeated the slice's figures.
+top_signoff_8. The rebuilt slice (slice_signoff_7) repeated the slice's figures.
 Every top figure
 that can still change is kept in one table, in section Figures of the current routed
 top.
@@ -277,8 +277,8 @@ corner's 0.7 V, so they are 14 mV and 7 mV. The drop
 above M8 belongs to the chip. A chip grid with sparser M8 straps, or with other
 offsets, leaves these figures without a basis.
 
-The slice's grid drops 0.46 % (3.2 mV, slice_signoff_5), and the top's 0.78 % on its
-worst rail (5.5 mV on VSS, top_signoff_7), each within its share.
+The slice's grid drops 0.46 % (3.2 mV, slice_signoff_5), and the top's 0.79 % on its
+worst rail (5.5 mV on VSS, top_signoff_8), each within its share.
 
 The planning figures are 1.2 mW for each of the 64 slice banks and 3.5 mW for each
 of the four landing-buffer macros, 90.8 mW in all for the macros. The logic's power
@@ -367,26 +367,27 @@ buffer) have typical views only, and no layout. So the following are estimates:
 Figures of the current routed top
 =================================
 
-These figures come from the final routed top, after its ECO stage (run top_eco_7),
-as judged by top_signoff_7 (flow of commit ``f221c19``). The insertion delays are the
+These figures come from the final routed top, after its ECO stage (run top_eco_9),
+as judged by top_signoff_8 (flow of commit ``1f91768``). The insertion delays are the
 signoff command's mean clock arrival at the top's port registers from each clock pin.
 The hand-off's timing-view script (``scripts/handoff_timing_model.tcl``, one corner a
 session) writes the mean over all of the top's own registers to
 ``build/handoff/<revision>/ffm_top/ffm_top_clock_insertion.txt``, which for revision A
-(run handoff_A_2) reads 0.379 / 0.302 / 0.257 ns for ``clk`` and 0.175 / 0.136 /
+(run handoff_A_3) reads 0.377 / 0.301 / 0.257 ns for ``clk`` and 0.175 / 0.136 /
 0.113 ns for ``hclk`` at SS / TT / FF.
 
 ============================================  ===================================  ===============
 figure                                        value                                source
 ============================================  ===================================  ===============
-insertion delay of ``clk``, SS / TT / FF      0.417 / 0.323 / 0.270 ns             top_signoff_7
-insertion delay of ``hclk``, SS / TT / FF     0.209 / 0.154 / 0.125 ns             top_signoff_7
-port-register skew of ``clk``, worst corner   40.1 ps at SS (limit 47.15 ps)       top_signoff_7
+insertion delay of ``clk``, SS / TT / FF      0.415 / 0.322 / 0.270 ns             top_signoff_8
+insertion delay of ``hclk``, SS / TT / FF     0.209 / 0.154 / 0.125 ns             top_signoff_8
+port-register skew of ``clk``, worst corner   19.4 ps at SS (limit 47.15 ps)       top_signoff_8
+spread of ``clk`` over the top's registers    38.6 ps at SS (target 30 ps)         checks_8
 M7 supply straps                              0.544 um wide, each rail every       final database
                                               2.7 um over the slices
-static IR drop of the top's grid              0.67 % VDD, 0.78 % VSS               top_signoff_7
+static IR drop of the top's grid              0.68 % VDD, 0.79 % VSS               top_signoff_8
                                               (limit 2.0 %)
-power of the block (estimate)                 367.8 mW on the workload at TT       top_signoff_7
+power of the block (estimate)                 367.8 mW on the workload at TT       top_signoff_8
 ============================================  ===================================  ===============
 
 

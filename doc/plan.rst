@@ -375,6 +375,15 @@ slice clock pins, and it is delayed until a slice's registers, at the pin's
 arrival plus the slice's insertion of 249 ps at SS, arrive with the top's mean.
 Then the scan chains are cut again in leaf order, and hold is repaired last.
 
+The tree stage judges its groups on placement estimates, and the routed tree
+misses them by up to 45 ps a group, most at the far ends of the east trunk. The
+routed top's ECO stage therefore balances the groups again on the extracted
+arrivals at SS. A group more than 15 ps from the mean of all registers loses
+delay stages ahead of its head or gets new ones, a group within that window takes
+the size of the stage ahead of its head whose arrivals bring it nearest, and
+registers still outside are moved up their group's tree by leaf. The target for
+the spread of ``clk`` over the top's own registers is 30 ps at SS.
+
 
 Floorplan
 =========
