@@ -90,38 +90,6 @@ proc eco_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Clock pins of the clock's registers that start or end a path at one of the ports
-proc eco_port_registers {clock ports} {
-  set pins {}
-  foreach port $ports {
-    foreach endpoint [get_fanout -from $port -endpoints_only -flat] {
-      set cell [get_cells -quiet -of_objects $endpoint]
-      if {$cell eq ""} continue
-      foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
-        lappend pins [get_full_name $pin]
-      }
-    }
-    foreach startpoint [get_fanin -to $port -startpoints_only -flat] {
-      if {[get_cells -quiet -of_objects $startpoint] ne ""} {
-        lappend pins [get_full_name $startpoint]
-      }
-    }
-  }
-  set in_clock [dict create]
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    dict set in_clock [get_full_name $pin] 1
-  }
-  set registers {}
-  foreach name [lsort -unique $pins] {
-    if {![dict exists $in_clock $name]} continue
-    set pin [get_pins $name]
-    if {[eco_is_register $pin]} {
-      lappend registers $pin
-    }
-  }
-  return $registers
-}
-
 # Database pin of a clock pin, or "" where the pin has no net
 proc eco_connected_iterm {pin} {
   set iterm [sta::sta_to_db_pin $pin]
