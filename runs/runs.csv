@@ -100,3 +100,8 @@ top_signoff_8,ffm_top,sign-off,+0.0063,,+0.0087,0,6638,2052,"full signoff run wi
 checks_8,ffm_slice+ffm_top,own checks,+0.0063,,+0.0081,,,,"make checks on top_eco_9 with top_signoff_8's extraction: flat timing func +6.3/+8.1 ps, shift scan_en setup +3.03 ns and hold +8.4 ps (+44.0 ps into the slices), scan shift 8 and 9 chains (160 to 2,018), SLVT 21.8 %/3.2 % (13,733 top cells), utilization 46.15 %, channels 9.96 um, xprop, lane and model pass; check-clock-tree FAIL 38.6 ps over 2,348 registers (395.6 to 434.2 ps, listed)"
 eco2_8,ffm_top,ECO,+0.0078,,+0.0062,,0,,"ECO 2 on top_eco_9 with the eco1_6 slice: 59 patch cells (1 register), 51 gates removed (the frozen except list unchanged), one round of 1 hold buffer; stage extraction setup +7.8 ps SS, hold +6.2 ps FF"
 handoff_A_3,ffm_slice+ffm_top,hand-off,,,,,,,"make handoff REVISION=A on top_eco_9: every read-back check passed; mean clock arrival at the top's registers clk 0.377/0.301/0.257 ns, hclk 0.175/0.136/0.113 ns at SS/TT/FF"
+checks_9,ffm_top,own checks,,,,,,,"make check-bank-pin-markers on top_signoff_8's DRC markers: all 8,678 M4.W.3 markers on the slices' bank pins"
+handoff_B_3,ffm_slice+ffm_top,hand-off,,,,,,,"make handoff REVISION=B on eco1_6 and eco2_8: every read-back check passed; mean clock arrival at the top's registers clk 0.377/0.301/0.257 ns, hclk 0.177/0.138/0.115 ns at SS/TT/FF"
+ci_9,ffm_slice+ffm_top,CI,,,,,,,".ci/run on a clean clone of 1a739d8 with an empty HOME, pinned to 7 cores beside a signoff run: 8 passed, 0 failed in about 16 minutes"
+eco2_signoff_4,ffm_top,sign-off,+0.0062,,+0.0062,0,6638,2054,"full signoff run of ffm_top_eco2 with --record on eco2_8 (1f91768): SIGNOFF OPEN, 29 passed, only the M4.W.3 tool row open; frozen 0 changes, equiv and rtl proved in full, 60 ECO cells of 82, port skew 19.3 ps, clock slew 30.4 ps, IR 0.79 %, 368.1 mW; mutants 27/30 and 20/20 (control 100 proved equivalent)"
+checks_b_7,ffm_slice+ffm_top,own checks,+0.0062,,+0.0026,,,,"make signoff-checks-b on eco1_6 and eco2_8 with the extractions of eco1_signoff_5 and eco2_signoff_4: flat timing func +6.2/+2.6 ps, shift scan_en setup +3.02 ns and hold +8.4 ps (+42.2 ps into the slices), scan shift 8 chains of 432-433 and 9 of 160 to 2,026, SLVT 21.8 %/3.2 %, all 8,678 M4.W.3 markers on bank pins, grid frozen at both levels; check-clock-tree FAIL 38.5 ps over 2,349 registers (listed)"

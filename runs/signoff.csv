@@ -45,17 +45,17 @@ ffm_top,wire_length_um,396953
 ffm_top_eco2,bench_cycles_per_beat,1
 ffm_top_eco2,bench_workload_end_ns,49155.8
 ffm_top_eco2,bench_workload_start_ns,73.554
-ffm_top_eco2,cell_area_um2,2053.29
+ffm_top_eco2,cell_area_um2,2053.62
 ffm_top_eco2,core_area_um2,111450
 ffm_top_eco2,die_area_um2,111898
-ffm_top_eco2,eco_cells_added_or_moved,62
+ffm_top_eco2,eco_cells_added_or_moved,60
 ffm_top_eco2,excepted_endpoints,5546
 ffm_top_eco2,exceptions,11
-ffm_top_eco2,hold_slack_ns,0.002266
+ffm_top_eco2,hold_slack_ns,0.006156
 ffm_top_eco2,max_delays_ns,10.943
 ffm_top_eco2,period_ns,0.943
-ffm_top_eco2,power_mw,368.119
-ffm_top_eco2,setup_slack_ns,0.030085
+ffm_top_eco2,power_mw,368.103
+ffm_top_eco2,setup_slack_ns,0.006204
 ffm_top_eco2,synth_cells,8369
 ffm_top_eco2,timed_endpoints,19063
-ffm_top_eco2,wire_length_um,397454
+ffm_top_eco2,wire_length_um,397473

@@ -89,8 +89,40 @@ measured on the old wires, +15.9 ps routed; ``u_landing.u_west.u_gate.u_icg``, +
 and -11.4 ps), and the control receiver's registers on the bare gate output came out
 22 ps early. A second pass of the size step on the routed result was not run.
 
-Setup at SS fell from +31.6 ps to +7.9 ps. The worst path runs from ``out_ready``
-(0.47 ns input delay) through two hold buffers to the skid buffer's result registers.
-The tree stage and global route put those buffers in while the skid registers' clock
-arrived 25 ps after the mean, and the capture clock of those registers is now near the
-mean. Hold at FF rose from +0.9 ps to +9.3 ps.
+Setup at SS fell from +31.6 ps to +6.3 ps (top_signoff_8). The worst path runs from
+``out_ready`` (0.47 ns input delay) through two hold buffers to the skid buffer's
+result register ``out_result[54]`` on ``clk_tap_54_0``. That group came 22 ps after
+the mean before the ECO stage, which gave the path its margin. It now bypasses one
+delay buffer and arrives with the mean. Hold at FF rose from +0.9 ps to +9.3 ps.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   SIGNOFF OPEN ffm_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN ffm_top_eco2 (not signed off): 29 passed; open: drc; not applicable: antenna, rebuilt, faults, record
+   FAIL clock_tree ffm_top: clk spread 38.6 ps over 2348 registers (arrival 395.6 to 434.2 ps), at most 30 ps
+   FAIL clock_tree ffm_top: clk spread 38.5 ps over 2349 registers (arrival 395.7 to 434.2 ps), at most 30 ps
+
+=========================================  ================  ================  ================
+figure                                     top_signoff_7     top_signoff_8     eco2_signoff_4
+=========================================  ================  ================  ================
+verdict                                    OPEN, M4.W.3      OPEN, M4.W.3      OPEN, M4.W.3
+register-tree spread (own check)           71.0 ps           38.6 ps           38.5 ps
+port-register skew, func SS (bar 47.15)    40.1 ps           19.4 ps           19.3 ps
+setup at SS, hold at FF                    +31.6, +0.9 ps    +6.3, +8.7 ps     +6.2, +6.2 ps
+flat timing, func (own check)              +31.6, +0.9 ps    +6.3, +8.1 ps     +6.2, +2.6 ps
+clock-pin slew at TT                       32.8 ps           30.4 ps           30.4 ps
+IR drop, power                             0.78 %, 367.8 mW  0.79 %, 367.8 mW  0.79 %, 368.1 mW
+mutants                                    27/30, 19/20      27/30, 20/20      27/30, 20/20
+=========================================  ================  ================  ================
+
+The only open row in both is M4.W.3, tried again: 6,638 markers, all 8,678 of the deck's
+M4.W.3 markers on the slices' bank pins (check_bank_pin_markers). ECO 2 on the new top
+(eco2_8) patched the same 59 cells and removed the same 51 gates, so its frozen except
+list stands, and added one hold buffer (60 cells against 82). The hold figure of
+eco2_signoff_4 is on that ECO's register (``u_dispatcher.last_request`` SI). Both
+revisions' hand-off views were written again (handoff_A_3, handoff_B_3) and every
+read-back check passed. No ECO or metal-change script became unneeded on the new layout.
+The DRC windows and mutants were drawn with the default seed only.
