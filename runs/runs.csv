@@ -105,3 +105,4 @@ handoff_B_3,ffm_slice+ffm_top,hand-off,,,,,,,"make handoff REVISION=B on eco1_6 
 ci_9,ffm_slice+ffm_top,CI,,,,,,,".ci/run on a clean clone of 1a739d8 with an empty HOME, pinned to 7 cores beside a signoff run: 8 passed, 0 failed in about 16 minutes"
 eco2_signoff_4,ffm_top,sign-off,+0.0062,,+0.0062,0,6638,2054,"full signoff run of ffm_top_eco2 with --record on eco2_8 (1f91768): SIGNOFF OPEN, 29 passed, only the M4.W.3 tool row open; frozen 0 changes, equiv and rtl proved in full, 60 ECO cells of 82, port skew 19.3 ps, clock slew 30.4 ps, IR 0.79 %, 368.1 mW; mutants 27/30 and 20/20 (control 100 proved equivalent)"
 checks_b_7,ffm_slice+ffm_top,own checks,+0.0062,,+0.0026,,,,"make signoff-checks-b on eco1_6 and eco2_8 with the extractions of eco1_signoff_5 and eco2_signoff_4: flat timing func +6.2/+2.6 ps, shift scan_en setup +3.02 ns and hold +8.4 ps (+42.2 ps into the slices), scan shift 8 chains of 432-433 and 9 of 160 to 2,026, SLVT 21.8 %/3.2 %, all 8,678 M4.W.3 markers on bank pins, grid frozen at both levels; check-clock-tree FAIL 38.5 ps over 2,349 registers (listed)"
+ci_10,ffm_slice+ffm_top,CI,,,,,,,".ci/run on a clean clone of 90fdc4a with an empty HOME, pinned to 9 cores: 8 passed, 0 failed in about 15 minutes"
